@@ -1,0 +1,314 @@
+Specification
+=============
+
+The range partitioner is one block of a sort offload accelerator. It accepts one 64-byte row per cycle at 1.0 GHz on an AXI4-Stream, finds the row's bucket by descending a 256-bucket splitter tree on a 64-bit key, and writes the row into that bucket's open 4 KB page. A chip holds eight of them, one per DDR5-8000 DIMM, and one row per cycle at 1.0 GHz carries that DIMM's 64 GB/s. The block also carries the merge engine's 576-bit read-return bus from its north edge to its south edge, on its own clock, through two register stages.
+
+The block is one flat level on ASAP7. Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast (FF) corners, with 5% on-chip variation and a 4% end-of-life aging derate on every cell. What is visible at the ports is specified in the interface specification. This document gives the internal structure, the floorplan, the clocking and the main sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - module
+     - contents
+   * - ``range_partitioner``
+     - top level, the two reset synchronizers and the unit instances
+   * - ``rp_pipeline_control``
+     - the registered hold and its copies
+   * - ``rp_ingress``
+     - row register, beat decode, key extraction by byte rotation, ``s_row_tready``
+   * - ``rp_tree_flops``
+     - tree levels 0 to 4 (31 splitters in flops), 31 compares in parallel, path selection
+   * - ``rp_tree_level``
+     - one memory level of the tree (three copies, levels 5, 6 and 7), one 128x64 SRAM and one 64-bit compare
+   * - ``rp_row_buffer``
+     - four 64x256 SRAMs as an even and an odd bank of 512 bits, used as a fixed delay line
+   * - ``rp_buffer_manager``
+     - bucket state in two 128x64 1R1W SRAMs, forwarding, page and descriptor logic, free-page and descriptor queues, flush sequencer
+   * - ``rp_egress``
+     - write register E1 and a two-entry skid buffer, count rows
+   * - ``rp_noc_stage``
+     - one 576-bit register stage on clk_noc (two copies)
+   * - ``rp_sram_sp_128x64``, ``rp_sram_sp_64x256``, ``rp_sram_1r1w_128x64``, ``rp_clock_gate``, ``rp_reset_sync``
+     - wrappers, the only modules that name a macro or a kit cell
+
+The number of tree levels held in flops is the sizing parameter ``FLOP_LEVELS``, and five are built. With four, the fifth level would have to come from a memory, and each 128x64 memory is read once per row, so a fourth memory level would be needed to keep the row rate. Five levels also give the cell count nearest the requirement's estimate.
+
+Pipeline
+--------
+
+A row is accepted at edge 0. Every memory access is placed at the edge at which the macro registers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - edge
+     - stage
+     - work
+   * - 0
+     - I1
+     - row and ``s_row_tuser`` registered
+   * - 1
+     - I2
+     - key extracted and registered; row written to the row buffer
+   * - 2
+     - T1
+     - 31 compares of levels 0 to 4 registered
+   * - 3
+     - M5
+     - path selection gives the level-5 address, which the level-5 SRAM registers
+   * - 4
+     - M6
+     - level-5 data compared with the key, level-6 address registered by its SRAM
+   * - 5
+     - M7
+     - level-6 data compared, level-7 address registered by its SRAM
+   * - 6
+     - B0
+     - level-7 data compared, bucket registered
+   * - 7
+     - B1
+     - bucket state read address registered by the state SRAM
+   * - 8
+     - B2
+     - state updated and written, write address formed, row buffer read registered
+   * - 9
+     - E1
+     - row buffer data and address registered into ``m_wr_*``
+
+The write handshake can complete at edge 10, so the latency is 10 cycles against the limit of 18. The eight spare cycles can pay for a second cycle at a memory level or for extra stages if the layout needs them.
+
+A configuration beat moves down the same pipeline and acts at the stage that uses what it changes. A key offset is loaded at edge 1, where I2 reads it. A flop splitter is loaded at edge 2, where T1 compares. A splitter of levels 5 to 7 is written into its SRAM at the edge where that level would read it, so the beat's own slot carries the write and no row loses its read. A first page is written into the state SRAM at edge 8. Rows ahead of a beat therefore see the old value and rows behind it the new one.
+
+Row buffer
+~~~~~~~~~~
+
+The row buffer delays each row by seven moving edges while its bucket is found. A slot counter advances on every edge at which the stages move, bubbles included. The row is written at its edge 1 into slot *s* and read at its edge 8 from the same slot, when the counter has moved on to *s* + 7. Bit 0 of the slot selects the bank. Because 7 is odd, the write of one row and the aligned read of another always fall into different banks, so each single-port macro serves one access per cycle. An assertion checks this in every cycle. Adding or removing a stage must keep the distance odd. The counter, the write and the read stop together whenever the stages stop, so the distance never changes.
+
+Bucket state
+~~~~~~~~~~~~
+
+Each bucket has 64 bits of state (page 26, slot 6, count 32). Buckets 2\ *k* and 2\ *k* + 1 are word *k* of the even and the odd state SRAM. A row reads its state at edge 7 and writes the updated state at edge 8, so the update takes one cycle. A read of a word that is written at the same edge returns the old word, so the read is checked against every state write that the macro has not yet made visible, and the newest matching write is forwarded. Rows, first-page beats and the flush walk all write state through the same port and are all checked.
+
+When the row fills slot 63, its page closes. The descriptor is queued with a mark, and the row carries a closing flag to the output. The descriptor is released to ``m_desc_valid`` only when that row's write is accepted, so a consumer never sees a descriptor before the page's last row. The bucket takes the head of the free-page queue as its new page in the same cycle.
+
+Hold
+~~~~
+
+The hold stops every stage, every row-buffer and tree SRAM access and the slot counter. It is a register, computed from the block's own occupancy and never from a raw ready, which avoids the deadlock with a receiver that waits for valid. It is set for the next cycle when one of these holds:
+
+- the output register E1 and the skid buffer hold two or more rows,
+- the descriptor queue has fewer than two free entries,
+- the free-page queue has fewer than two pages while a row is anywhere between I1 and B2.
+
+Each condition leaves room for the one row that moves in the cycle before the hold acts. A row in B2 can close a page, so it needs one free page and one descriptor entry in every cycle. The free-page condition is limited to cycles with a row in the pipeline, so that configuration is accepted before the page source starts. A row needs eight edges to reach B2, and the hold stops it long before.
+
+The hold register is copied near each region (ingress and tree, row buffer, buffer manager, egress), and each copy drives that region's clock gates and SRAM enables in the next cycle. With every stage stopped and the SRAM enables low, macro read data stays valid until the stages move again.
+
+Flush
+~~~~~
+
+A flush beat lowers ``s_row_tready`` at its acceptance and waits at B0 until every row ahead of it has written its state and left E1 and the skid buffer. The walk then reads both state SRAMs word by word, so two buckets are visited per step. For a bucket with rows in its page, it queues a descriptor and takes a new page, and it writes the state back with a count of 0. The counts are gathered into a count row, which enters the output as every sixteenth bucket is passed. The walk stops while the descriptor queue is full, the free-page queue is empty or the output is held. The flush ends when count row 15 is accepted, and only then may ``s_row_tready`` rise.
+
+Crossing bus
+~~~~~~~~~~~~
+
+``noc_rd_in`` is registered by stage 1 near the north edge and by stage 2 near the south edge, and stage 2 drives ``noc_rd_out``. Both stages are cleared by the clk_noc domain's reset. No signal passes between clk_noc and clk_core.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty setup / hold
+     - serves
+   * - ``clk_core``
+     - 1000 ps
+     - 30 / 10 ps
+     - everything but the crossing bus
+   * - ``clk_noc``
+     - 909 ps
+     - 27 / 10 ps
+     - the two bus stages
+
+The clocks are asynchronous to each other. In the scan shift mode both run at 10 ns.
+
+Registers that share an enable are clocked through ``rp_clock_gate``, an integrated clock gate with a test enable. Each flop splitter has its own gate, opened by a load of that node, and the stage registers of each region are gated by the region's copy of the hold. The synchronized reset is ORed into every gate's enable, so a reset clears the stages even while the hold has closed their gates.
+
+clk_core enters at the middle of the west edge. Its tree above the leaf buffers is routed on M6 and M7 only, and the leaf nets use the lower layers. The SRAM clock pins are hung on the register tree after the tree is built, at points chosen by the setup room of their input paths, which cuts the hold buffers at about 1,500 SRAM input pins. clk_noc enters at the middle of the north edge and serves only the two bus strips.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_noc_n`` are asynchronous at their ports. Each passes through a two-flop synchronizer of its own domain, and the internal reset is synchronous, because the kit's scan flops have no asynchronous reset. Only control registers are reset. Data registers and memory contents are left as they are, and the configuration must be loaded again after a core reset. The minimum reset length and the port behaviour are given in the interface specification. ``scan_mode`` bypasses each synchronizer, so the test controls the reset from the port.
+
+Test
+----
+
+Every flop becomes a scan flop in the layout. Twelve chains are stitched by location after placement, chains 0 to 9 on clk_core and chains 10 and 11 on clk_noc, so no chain crosses between clocks. No chain ends on the first stage of a synchronizer. The kit's scan flops have only an inverting output, so the chains invert between some stages, and the shift simulation accounts for it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - tree levels 5, 6, 7
+     - fakeram7_128x64
+     - 3
+     - 16.72 x 21.60
+     - 1,083
+   * - row buffer
+     - fakeram7_64x256
+     - 4
+     - 33.25 x 46.80
+     - 6,224
+   * - bucket state
+     - fakeregfile_128x64
+     - 2
+     - 8.36 x 33.60
+     - 562
+
+The macro area is 7,870 um2. Levels 5, 6 and 7 use 32, 64 and 128 words of their memories. The kit ships no simulation model of these macros, and only a typical Liberty view, so the project's own models are used. They give read data after the clock edge, hold it while the enable is low, and return the old word on a read of the word written at the same edge. Every SRAM timing figure rests on the typical view with a 10% derate and is an estimate. The signal pins are on one edge on M4, and obstructions cover M1 to M4.
+
+Floorplan
+---------
+
+The core is a rectangle 1.6 times taller than wide. Its area is the first synthesized netlist's cell area, with scan flops, plus the macro area, divided by the starting utilization of 0.52. With the plan's estimate of 3,400 um2 of cells this is 21,670 um2, or about 116 um by 186 um.
+
+::
+
+              north: noc_rd_in, clk_noc
+   +--------------------------------------------------+
+   |  bus stage 1                                     |
+   |  tree flop levels       L5  L6  L7 SRAMs         |
+   |                 +-----------+-----------+        |
+ W |  ingress        | even lo   | even hi   |  egress | E
+   |  key extract    | odd lo    | odd hi    |  skid   |
+   |           pins> +-----------+-----------+ <pins   |
+   |  buffer manager, state SRAMs, queues             |
+   |  bus stage 2                                     |
+   +--------------------------------------------------+
+              south: noc_rd_out
+
+The four row-buffer macros form a block of two columns of two, 66.5 um by 93.6 um, in the middle of the core. The west column holds the low 256 bits of both banks with its pins facing west to the ingress, and the east column holds the high 256 bits, mirrored, with its pins facing east to the egress. Each data bit therefore crosses the block once on M6, on its write or on its read. A single column of four macros is 187.2 um tall and does not fit the 186 um outline.
+
+The tree, its three SRAMs and the first bus stage lie north of the block. The buffer manager, the two state SRAMs and the second bus stage lie south of it. The SRAMs face the logic that drives them.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - tracks on the edge
+   * - west
+     - 515 row and configuration inputs, ``s_row_tready``, ``clk_core``, ``rst_core_n``, scan
+     - M4, M6
+     - about 3,900 on M4
+   * - east
+     - 554 write, 42 descriptor and 28 free-page pins
+     - M4, M6
+     - about 3,900 on M4
+   * - north
+     - 576 bus inputs, ``clk_noc``, ``rst_noc_n``
+     - M5, M7
+     - about 2,400 on M5
+   * - south
+     - 576 bus outputs, scan
+     - M5, M7
+     - about 2,400 on M5
+
+Row, write and free-page pins are ordered by bit along the middle band of their edges, next to the macro pins that they feed.
+
+Crossing bus
+~~~~~~~~~~~~
+
+The bus runs down the middle of the core on M7, across the row path on M4 and M6 at right angles. Its 576 wires at the M7 pitch of 64 nm need a band about 37 um wide. An unbuffered M5 wire of 187 um has about 60 ps of Elmore delay and 132 ps of slew, over the 120 ps limit, so M5 carries the bus only over short or buffered spans. The two register stages sit in strips near the north and south edges, and no cells are placed in the middle band where the bus crosses the row buffer. The M7 straps and the clock trunk leave the bus its tracks.
+
+Macro halos and channels leave every standard-cell row either abutting nothing or wide enough for a tap cell within 30 um of every cell.
+
+Power grid
+----------
+
+The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to a mesh on M8 and M9, which carries the block's supply pins. The M5 straps cross the macros' M4 supply rails. The static drop must stay within 2% of the supply on each rail. At the typical corner's 0.70 V that is 14 mV on VDD and 14 mV on VSS. Each 64x256 macro is taken at 3 mW and each 128x64 macro at 1.5 mW, 19.5 mW in all, on top of the standard cells' power from the workload run. The grid is fed at points that model the chip's bumps, not along every top strap.
+
+Timing budgets
+--------------
+
+At 1000 ps with 30 ps of setup uncertainty, a register-to-register path has 970 ps, less the flop's setup. The late derate is 1.092 on every cell and 1.05 on nets, and 1.144 on the SRAM arcs, which have only a typical view. A macro's clock-to-output of 218 ps in its view is 249 ps after the derate, and its 50 ps setup becomes 57 ps. A memory level therefore has about 660 ps for the wire from the macro, the 64-bit compare and the next address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - delay outside
+     - left inside the block
+   * - ``s_row_*`` in
+     - 450 ps
+     - 520 ps to the I1 register, less setup
+   * - ``s_page_*`` in
+     - 500 ps
+     - 470 ps
+   * - ``m_wr_ready``, ``m_desc_ready`` in
+     - 350 ps
+     - 620 ps to the output buffer and queue registers
+   * - ``m_wr_*``, ``m_desc_*``, ``s_row_tready``, ``s_page_ready`` out
+     - 400 ps
+     - 570 ps from the clock edge
+   * - ``noc_rd_*`` in and out
+     - 500 ps
+     - 382 ps in the 909 ps period
+   * - ``scan_*``
+     - 40% of the period
+     - 60% less uncertainty
+
+Port delays count from the mean clock arrival at the registers. Every output is driven by a register, and every input enters a register through no more than a small amount of logic.
+
+The register group of a port is kept within 30 ps of the mean arrival.
+
+Vt and cells
+------------
+
+Cells are mapped to LVT first, and RVT is allowed. SLVT is limited to 28% of the cells and is used by timing repair only where LVT is too slow.
+
+The first synthesized netlist gives the cell count, and the estimates are corrected from it.
+
+.. list-table:: plan estimate
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - crossing bus (1,152 flops, reset gating)
+     - 2,400
+   * - ingress and key extraction
+     - 1,500
+   * - tree flop levels (1,984 flops, 31 compares, selection)
+     - 9,500
+   * - memory levels
+     - 900
+   * - row buffer control and bank selection
+     - 800
+   * - buffer manager
+     - 2,500
+   * - egress and skid (1,659 flops, selection)
+     - 2,700
+   * - synthesized
+     - about 20,000
+   * - placed, with tree, hold and repair buffers
+     - 30,000 to 35,000
