@@ -11,6 +11,8 @@
     "rtl/rp_tree_flops.sv",
     "rtl/rp_tree_level.sv",
     "rtl/rp_row_buffer.sv",
+    "rtl/rp_page_queue.sv",
+    "rtl/rp_descriptor_queue.sv",
     "rtl/rp_buffer_manager.sv",
     "rtl/rp_egress.sv",
     "rtl/rp_noc_stage.sv",
@@ -18,24 +20,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_noc", "period_ns": 0.9091, "target_ns": 0.9091}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_noc",
+      "period_ns": 0.9091,
+      "target_ns": 0.9091
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_noc_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_noc_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "range_partitioner_tb",
-    "files": ["tb/rp_reference_model.sv", "tb/range_partitioner_tb.sv"],
+    "files": [
+      "tb/rp_reference_model.sv",
+      "tb/range_partitioner_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rp_reference_model.sv",
-  "macros": ["fakeram7_128x64", "fakeram7_64x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_row_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
