@@ -112,7 +112,7 @@ The hold register is copied near each region (ingress and tree, row buffer, buff
 Flush
 ~~~~~
 
-A flush beat lowers ``s_row_tready`` at its acceptance and waits at B0 until every row ahead of it has written its state and left E1 and the skid buffer. The walk then reads both state SRAMs word by word, so two buckets are visited per step. For a bucket with rows in its page, it queues a descriptor and takes a new page, and it writes the state back with a count of 0. The counts are gathered into a count row, which enters the output as every sixteenth bucket is passed. The walk stops while the descriptor queue is full, the free-page queue is empty or the output is held. The flush ends when count row 15 is accepted, and only then may ``s_row_tready`` rise.
+A flush beat lowers ``s_row_tready`` at its acceptance and waits at B0 until every row ahead of it has written its state and left E1 and the skid buffer. The walk then visits one bucket per step, reading its state, and in the step after the read it processes it. For a bucket with rows in its page, it queues a descriptor and takes a new page, and it writes the state back with slot 0 and a count of 0. One bucket per step keeps to one descriptor and one page per cycle, as for rows, and the 256 steps are short against a job. The counts are gathered into a count row, which enters the output as every sixteenth bucket is passed. The walk pauses while the descriptor queue is full, the free-page queue is empty or the output buffer is full. It pauses on an empty free-page queue even at a bucket that needs no page, which keeps the stop condition to one register compare. The flush ends when count row 15 is accepted, and only then may ``s_row_tready`` rise.
 
 Crossing bus
 ~~~~~~~~~~~~
@@ -147,7 +147,7 @@ clk_core enters at the middle of the west edge. Its tree above the leaf buffers 
 Resets
 ------
 
-``rst_core_n`` and ``rst_noc_n`` are asynchronous at their ports. Each passes through a two-flop synchronizer of its own domain, and the internal reset is synchronous, because the kit's scan flops have no asynchronous reset. Only control registers are reset. Data registers and memory contents are left as they are, and the configuration must be loaded again after a core reset. The minimum reset length and the port behaviour are given in the interface specification. ``scan_mode`` bypasses each synchronizer, so the test controls the reset from the port.
+``rst_core_n`` and ``rst_noc_n`` are asynchronous at their ports. Each passes through a two-flop synchronizer of its own domain, and the internal reset is synchronous, because the kit's scan flops have no asynchronous reset. Only control registers are reset. Because the internal reset is a register output two edges after the port falls, the port valids and readies are also ANDed with it, so they fall at the second edge rather than the third. The flop splitters' clock gates do not take the reset, since a reset keeps the splitter contents. Data registers and memory contents are left as they are, and the configuration must be loaded again after a core reset. The minimum reset length and the port behaviour are given in the interface specification. ``scan_mode`` bypasses each synchronizer, so the test controls the reset from the port.
 
 Test
 ----
