@@ -266,7 +266,7 @@ Each reset is asynchronous at its port and synchronized inside its own domain, a
      - the pipeline, the output buffer, both queues, a flush in progress and the key offset are cleared. ``s_row_tready``, ``s_page_ready``, ``m_wr_valid`` and ``m_desc_valid`` are low from the second clk_core edge after ``rst_core_n`` falls until the domain is ready again. Memory and splitter contents are kept but must be loaded again.
    * - ``rst_noc_n``
      - 4 clk_noc edges
-     - both bus stages are cleared. ``noc_rd_out`` is 0 from the second clk_noc edge after ``rst_noc_n`` falls until two clk_noc edges after the domain leaves reset.
+     - both bus stages are cleared. ``noc_rd_out`` is 0 from the third clk_noc edge after ``rst_noc_n`` falls until two clk_noc edges after the domain leaves reset. It is driven straight from the second stage's flops, so it follows the stages' clear.
 
 The minimum length is counted in rising edges of the domain's clock while the reset is low, with the clock running. Two edges pass through the synchronizer and one clears every register. The fourth is margin for a reset that falls close to an edge.
 

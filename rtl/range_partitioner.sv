@@ -342,9 +342,8 @@ module range_partitioner (
     .data_out (noc_stage2_data)
   );
 
-  // The bus must read 0 from the edge at which the synchronized reset rises, one edge before the
-  // stages are cleared.
-  assign noc_rd_out = noc_stage2_data & {576{!noc_reset}};
+  // The bus leaves straight from its second stage, so the output has the whole period outside.
+  assign noc_rd_out = noc_stage2_data;
 
   // chains are stitched in the layout
   assign scan_out = 12'd0;
