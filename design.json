@@ -53,8 +53,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=uniform +seed=1",
+      "+test=config_stream +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=wait_for_valid +seed=4",
+      "+test=flush +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=noc_reset +seed=7",
+      "+test=reset_min +seed=8",
+      "+test=noc_bus +seed=9",
+      "+test=config_first +seed=10",
+      "+test=order +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/rp_reference_model.sv",
