@@ -242,6 +242,14 @@ With ``m_wr_ready``, ``m_desc_ready`` and free pages always available, one beat 
 
 Back-pressure from ``m_wr_ready`` is absorbed by a three-entry output buffer and stops the whole pipeline one cycle later, so ``m_wr_valid`` may be high, and rows may arrive at the output, while ``m_wr_ready`` is low. A receiver may wait for ``m_wr_valid`` or ``m_desc_valid`` before it raises its ready. The pipeline also stops while the descriptor queue has fewer than two free entries, and while it holds at least one row and the free-page queue has fewer than two pages, because any row can close a page. With no row in the pipeline, configuration beats other than a flush are accepted with an empty free-page queue.
 
+The hold acts with one cycle of delay. Cycle *n* is the time between edges *n* and *n* + 1. The pipeline moves at edge *n* + 1 unless it is held in cycle *n*, and it is held in cycle *n* + 1 when one of these is true in cycle *n*:
+
+- it holds at least one row and the free-page queue has fewer than two pages,
+- the descriptor queue has fewer than two free entries,
+- the output buffer holds two or more writes.
+
+A row is in the pipeline from the edge that accepts it until it enters the output buffer, at the ninth moving edge after its acceptance. A row that closes a page takes the oldest free page at the eighth moving edge after its acceptance, and a page accepted at edge *n* is in the queue from cycle *n*. Outside a flush and a reset, ``s_row_tready`` is high in exactly the cycles in which the pipeline is not held, and ``s_page_ready`` is high in exactly the cycles in which the free-page queue holds fewer than four pages.
+
 The latency of a row is the number of clk_core edges after the edge that accepts it on ``s_row``, up to and including the edge that accepts its write on ``m_wr``. Without back-pressure it is 10 cycles, and at most 18.
 
 Crossing bus
