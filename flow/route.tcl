@@ -1,0 +1,82 @@
+source flow/setup.tcl
+set stage_dir $build_dir/route
+file mkdir $stage_dir
+set_thread_count 8
+read_db $build_dir/cts/$design.odb
+read_libraries {SS FF}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_wire_parasitics
+set_dont_use [concat $dont_use $repair_dont_use]
+set_propagated_clock [all_clocks]
+
+# Nets above the leaf buffers stay on M6 and M7, leaf nets and signals use M2 to M7.
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M6-M7
+set_wire_rc -clock -layers {M6 M7}
+
+# Global route keeps 15% of each layer in reserve, less than the platform's 25%, because the crossing bus needs
+# nearly every M7 track of its band. What overflow is left, mostly vertical tracks over the ingress between the
+# west edge and the row buffer, is left to the detailed router and shown in the congestion report.
+set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max 0.15
+pin_access
+global_route -congestion_report_file $stage_dir/congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max > $stage_dir/global_route.rpt
+report_worst_slack -min >> $stage_dir/global_route.rpt
+report_tns >> $stage_dir/global_route.rpt
+
+# repair on global-route parasitics, with the test inputs free for the electrical part as in the clock stage
+set test_inputs [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_inputs
+repair_design
+set_case_analysis 0 $test_inputs
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_timing.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max >> $stage_dir/global_route.rpt
+report_worst_slack -min >> $stage_dir/global_route.rpt
+report_tns >> $stage_dir/global_route.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_dir/global_route.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $stage_dir/global_route_paths.rpt
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $stage_dir/global_route_paths.rpt
+write_guides $stage_dir/route.guide
+write_db $stage_dir/global_route.odb
+
+# The kit's LEF states no antenna rules and the library has no diode, so this only confirms that nothing is found.
+check_antennas -report_file $stage_dir/antenna.rpt
+
+# detailed route
+detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log \
+    -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -drc_report_iter_step 5 -verbose 1
+
+# Filler and decap cells close every row, which the n-well ties need. They carry no signal metal.
+set flavour [string range $vt_primary 0 end-2]
+filler_placement [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat $cell _ASAP7_75t_ $flavour}]
+global_connect
+check_placement -verbose
+
+# router violations left
+set violations 0
+if {[file exists $stage_dir/drc.rpt]} {
+    set drc_file [open $stage_dir/drc.rpt]
+    foreach line [split [read $drc_file] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $drc_file
+}
+puts "router violations: $violations"
+
+write_db $stage_dir/$design.odb

@@ -1,0 +1,7 @@
+run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization_pct,hold_buffers,result
+001,2026-12-24,cts,21:33 (chains open),,,,,,,,,tree builder skipped the port-buffered roots (CTS-0105) and cloned the clk_noc port buffer; 346 ps clock slew on the south bus strip
+002,2026-12-24,cts,21:33,-3490,,,,,,,,scan enable released for repair: 75-buffer chain timed at 1 ns (CTS stopped before repair)
+003,2026-12-24,cts,22:12 (chains stitched),-40,,-173,,,,,9774,SRAM clocks from register-tree leaves at 500 ps; hold repair stopped at the buffer limit (RSZ-0060)
+004,2026-12-24,cts,22:12,2.9,0,8.5,,,15463,63,9862,SRAM clocks from the clock-gate tree; 59 slew violations (clock gate SE 196 ps; leaf clock pins 137 ps)
+005,2026-12-24,cts,22:12,6.7,0,6.9,,,15466,63,9874,leaf buffers moved to their registers and scan_mode buffered; 12 data slew violations; 2 clock pins over 70 ps (99 ps)
+006,2026-12-24,route (global),22:39,,,,1976,,,,,global route at the platform's 25% reserve: overflow 1976 (M7 940; M3 483) over the ingress west of the row buffer; stopped
