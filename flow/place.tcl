@@ -63,7 +63,6 @@ proc find_register {net direction unit} {
     }
     error "no register of $unit within reach of [[lindex $nets 0] getName]"
 }
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -307,7 +306,7 @@ foreach clock {clk_core clk_noc} {
 }
 report_wns -digits 1 > $stage_dir/summary.rpt
 report_tns -digits 1 >> $stage_dir/summary.rpt
-report_design_area >> $stage_dir/summary.rpt
+tee -quiet -append -file $stage_dir/summary.rpt {report_design_area}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_dir/summary.rpt
 
 # placed cells by unit and by threshold voltage; the flow's own cells (buffers, ties, taps) have no unit

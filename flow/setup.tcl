@@ -70,7 +70,7 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set scan_flop SDFHx1_ASAP7_75t_L
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
-# routing: signals and clocks stay on M1 to M7, the supply mesh takes M8 and M9
+# routing: signals and clocks stay on M2 to M7, the supply mesh takes M8 and M9
 set signal_layer_min M2
 set signal_layer_max M7
 set clock_layer_min M4

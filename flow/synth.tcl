@@ -32,7 +32,8 @@ opt
 setundef -zero
 
 # Combinational logic is mapped by the delay-oriented script of the kit's flow (its "area" script), with no
-# adder map, which closed ASAP7 blocks of this size at a shorter period than the speed script.
+# adder map, which closed ASAP7 blocks of this size at a shorter period than the speed script. Driver and
+# load are the kit flow's (four BUFx1 inputs).
 set abc_constraints [open $synth_dir/abc.constr w]
 puts $abc_constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $abc_constraints "set_load 3.898"
@@ -43,6 +44,7 @@ opt_clean -purge
 
 # cell count by unit
 tee -q -o $synth_dir/stat_units.log stat -json -top $design {*}[concat {*}[lmap lib $map_libs {list -liberty $lib}]]
+# The log of stat also holds the Liberty reader's lines, so the JSON is taken from the first line that opens it.
 set stat_file [open $synth_dir/stat_units.log]
 set stat_text [read $stat_file]
 close $stat_file
