@@ -1,4 +1,7 @@
 run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,utilization_pct,hold_buffers,result
+000a,2026-12-24,place,first,-258.4,-110740.2,,,,,,,noc_rd_out gated by the bus reset: 576 AND gates in front of the south pins
+000b,2026-12-24,place,bus from flops,-111.6,,,,,,,,key rotation in the ingress; clk_noc +202 ps
+000c,2026-12-24,place,with setup repair,-4.1,-4.1,,,,13718,56,,clk_core one endpoint; clk_noc +202.3 ps; 43199 standard cells
 001,2026-12-24,cts,21:33 (chains open),,,,,,,,,tree builder skipped the port-buffered roots (CTS-0105) and cloned the clk_noc port buffer; 346 ps clock slew on the south bus strip
 002,2026-12-24,cts,21:33,-3490,,,,,,,,scan enable released for repair: 75-buffer chain timed at 1 ns (CTS stopped before repair)
 003,2026-12-24,cts,22:12 (chains stitched),-40,,-173,,,,,9774,SRAM clocks from register-tree leaves at 500 ps; hold repair stopped at the buffer limit (RSZ-0060)
