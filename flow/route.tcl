@@ -25,7 +25,9 @@ report_worst_slack -max > $stage_dir/global_route.rpt
 report_worst_slack -min >> $stage_dir/global_route.rpt
 report_tns >> $stage_dir/global_route.rpt
 
-# repair on global-route parasitics, with the test inputs free for the electrical part as in the clock stage
+# Repair on global-route parasitics, with the test inputs free for the electrical part as in the clock stage.
+# Hold is repaired in the clock stage only: on global-route parasitics one round on 2,103 endpoints had not ended
+# after 20 minutes.
 set test_inputs [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_inputs
 repair_design
@@ -37,7 +39,6 @@ set_placement_padding -global -left 0 -right 0
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -57,8 +58,7 @@ write_db $stage_dir/global_route.odb
 check_antennas -report_file $stage_dir/antenna.rpt
 
 # detailed route
-detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log \
-    -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -drc_report_iter_step 5 -verbose 1
 
 # Filler and decap cells close every row, which the n-well ties need. They carry no signal metal.
 set flavour [string range $vt_primary 0 end-2]

@@ -8,3 +8,4 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 004,2026-12-24,cts,22:12,2.9,0,8.5,,,15463,63,9862,SRAM clocks from the clock-gate tree; 59 slew violations (clock gate SE 196 ps; leaf clock pins 137 ps)
 005,2026-12-24,cts,22:12,6.7,0,6.9,,,15466,63,9874,leaf buffers moved to their registers and scan_mode buffered; 12 data slew violations; 2 clock pins over 70 ps (99 ps)
 006,2026-12-24,route (global),22:39,,,,1976,,,,,global route at the platform's 25% reserve: overflow 1976 (M7 940; M3 483) over the ingress west of the row buffer; stopped
+007,2026-12-24,route (global),23:29,-177.6,-17618.9,-113.0,0,,,,10148,global route at a 15% reserve: no overflow; clock branches above the leaves longer than estimated moved hold (2103 endpoints); hold repair on these parasitics stopped after 20 minutes
