@@ -39,7 +39,7 @@ Figures from commit 1014b4f: the bench, coverage and mutants from `signoff run -
 | constraints for func and shift, grade set-up | written; `signoff --early` passes on the placed database |
 | flow through placement, CI | written; CI runs it from a clean checkout |
 | scan chains | stitched by location at placement; the shift simulation on the final netlist is open |
-| clock trees, routing, GDS | scripts written; global route of the placed block overflows west of the row buffer (runs/006) and no routed run has finished |
+| clock trees, routing, GDS | scripts written; both trees built with the chains stitched; global route has no overflow at a 15% reserve but reads -177.6 ps setup and -113 ps hold (runs/007, with 10,148 hold buffers from the clock stage); no detailed route has finished |
 | full sign-off run, hand-off views, grade report | open |
 
 Every check that has not passed stands in `signoff/pending` with its reason.
