@@ -9,3 +9,7 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 005,2026-12-24,cts,22:12,6.7,0,6.9,,,15466,63,9874,leaf buffers moved to their registers and scan_mode buffered; 12 data slew violations; 2 clock pins over 70 ps (99 ps)
 006,2026-12-24,route (global),22:39,,,,1976,,,,,global route at the platform's 25% reserve: overflow 1976 (M7 940; M3 483) over the ingress west of the row buffer; stopped
 007,2026-12-24,route (global),23:29,-177.6,-17618.9,-113.0,0,,,,10148,global route at a 15% reserve: no overflow; clock branches above the leaves longer than estimated moved hold (2103 endpoints); hold repair on these parasitics stopped after 20 minutes
+008,2026-12-24,cts,23:59,8.0,0,0.3,,,14736,60,10148,clock stage of the routed run; clock gate arrivals 146 to 384 ps and flops 303 to 478 ps at SS; 13 clock pins over 70 ps (79 ps)
+009,2026-12-24,route (global),23:59,-110.3,-295,-89.8,0,,,,,setup-only repair on global-route parasitics (from -177.6 ps; hold -113.0 ps before); 190 slew violations on the bus run between the stages (up to 467 ps)
+010,2026-12-25,route (detailed),23:59,,,,0,4,,,,detailed route from the global-route checkpoint in 2 h 7 min; 25709 violations after iteration 0 and 4 at the end (M4 spacing at abutting macros)
+011,2026-12-25,final and sign-off,23:59,-193.1,,-144.6,0,4,6853,61,,first full sign-off: DRC and LVS pass; setup 39 and hold 920 endpoints miss at SS; bus slew 1599 pins; IR 3.84%; port skew 149 ps; clock pin slew 114 pins over 70 ps (own check)
