@@ -255,7 +255,13 @@ set_case_analysis 0 $test_inputs
 # routed wires, and the repair may use more buffers than the default for the ports' hold and the shift paths
 # between clock gates.
 repair_timing -setup -setup_margin 10 -repair_tns 100
+# Hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67, barred with the other xp cells): HB4xp67 gives
+# about 29 ps at FF against 11 ps for BUFx2 on 1.4 times the width. In a trial on this placement the repair
+# needed 3,371 buffers against 5,645 of BUFx2, and 1,146 against 2,598 in the 20 um next to the west edge,
+# where the row inputs' buffers had stalled the detailed router (runs/014, runs/016).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 40
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -54,7 +54,10 @@ unset_case_analysis $test_inputs
 repair_design
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# hold buffers as in the clock stage
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # Cells that the repairs left alone are locked while the new and resized ones are legalized, so that routed
 # wires stay on their pins. A trial on the routed database of run 011 moved 26,335 nets without the locks.

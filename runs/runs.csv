@@ -19,3 +19,4 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 013c,2026-12-25,route (global),05:14 (repeater channel),10.6,0,2.2,0,,,,6376,576 bus repeaters between the row buffer halves; 127 slew lines (worst 165 ps); wire 651352 um
 014,2026-12-25,route (detailed),05:14 (repeater channel),,,,0,1160,,,6376,"detailed route in iteration 14 when the work landed: 1160 violations after iteration 13 (run 010: 167), at the ingress west edge, where the row inputs' hold buffers crowd (224 in one 10 um tile)"
 015,2026-12-25,route (global),05:14 rebuilt at 656c518 (early row inputs),-1.8,-7.4,3.2,0,,14163,58,5645,"clock stage and global route only, before repair: wire 628998 um; placement reproduced to the report line in a fresh build folder"
+016,2026-12-25,cts,05:14 rebuilt at 656c518 (early row inputs),24.5,0,13.6,,,14096,58,3371,"hold repair with HB1xp67 to HB4xp67 free: 3363 HB4xp67 and 8 BUFx2 against 5645 BUFx2; 1146 against 2598 in the 20 um next to the west edge"
