@@ -16,15 +16,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Straps on M5 every 2.7 um and an M8 and M9 mesh at 4.0 um keep the static drop at the bus stages' strips,
+# the densest load, within its limit when the grid is fed only at the bumps. At 5.4 um and 10.8 um the strips
+# dropped 2.5% in an estimate (runs/017).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # The M7 straps also cross the bus band, whose pins take every other track, so that the bus stages in their
 # strips are fed from M8 directly. With the band left free of M7 the stages drew their current through the M6
 # straps alone (3.8% of drop).
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 4.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 4.0 -offset 2.0
 
 # Vias above M6 are spread to the deck's cut spacing (45 nm on V6 and V7, 57 nm on V8), which pdngen's
 # default arrays break.

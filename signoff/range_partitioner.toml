@@ -45,15 +45,64 @@ names = ["m_wr_addr[0]", "m_wr_addr[1]", "m_wr_addr[2]", "m_wr_addr[3]", "m_wr_a
 reason = "rows are 64-byte aligned and a page number has 26 bits, so the write address's bits 5:0 and 39:38 are 0 (interface specification, write address)"
 
 # Supply bumps at a 40 um pitch in a checkerboard of VDD and VSS, centred on the die, each a 16 um pad over
-# the M9 straps of its net; one feed point for each strap under a pad (specification, power grid).
+# the M9 straps of its net, which it feeds at points 2.5 um apart along each strap under the pad
+# (specification, power grid). The sources are written by scripts/bump_sources.tcl from the power grid stage's
+# database.
 [power]
-sources.VDD = [["M9", 16.96, 22.33], ["M9", 27.76, 22.33], ["M9", 103.36, 22.33],
-               ["M9", 60.16, 62.33], ["M9", 70.96, 62.33],
-               ["M9", 16.96, 102.33], ["M9", 27.76, 102.33], ["M9", 103.36, 102.33],
-               ["M9", 60.16, 142.33], ["M9", 70.96, 142.33],
-               ["M9", 16.96, 182.33], ["M9", 27.76, 182.33], ["M9", 103.36, 182.33]]
-sources.VSS = [["M9", 58.16, 22.33], ["M9", 68.96, 22.33],
-               ["M9", 25.76, 62.33], ["M9", 101.36, 62.33],
-               ["M9", 58.16, 102.33], ["M9", 68.96, 102.33],
-               ["M9", 25.76, 142.33], ["M9", 101.36, 142.33],
-               ["M9", 58.16, 182.33], ["M9", 68.96, 182.33]]
+sources.VDD = [
+    ["M9", 18.16, 14.80], ["M9", 18.16, 17.30], ["M9", 18.16, 19.80], ["M9", 18.16, 22.30], ["M9", 18.16, 24.80], ["M9", 18.16, 27.30], ["M9", 18.16, 29.80],
+    ["M9", 22.16, 14.80], ["M9", 22.16, 17.30], ["M9", 22.16, 19.80], ["M9", 22.16, 22.30], ["M9", 22.16, 24.80], ["M9", 22.16, 27.30], ["M9", 22.16, 29.80],
+    ["M9", 26.16, 14.80], ["M9", 26.16, 17.30], ["M9", 26.16, 19.80], ["M9", 26.16, 22.30], ["M9", 26.16, 24.80], ["M9", 26.16, 27.30], ["M9", 26.16, 29.80],
+    ["M9", 30.16, 14.80], ["M9", 30.16, 17.30], ["M9", 30.16, 19.80], ["M9", 30.16, 22.30], ["M9", 30.16, 24.80], ["M9", 30.16, 27.30], ["M9", 30.16, 29.80],
+    ["M9", 98.16, 14.80], ["M9", 98.16, 17.30], ["M9", 98.16, 19.80], ["M9", 98.16, 22.30], ["M9", 98.16, 24.80], ["M9", 98.16, 27.30], ["M9", 98.16, 29.80],
+    ["M9", 102.16, 14.80], ["M9", 102.16, 17.30], ["M9", 102.16, 19.80], ["M9", 102.16, 22.30], ["M9", 102.16, 24.80], ["M9", 102.16, 27.30], ["M9", 102.16, 29.80],
+    ["M9", 106.16, 14.80], ["M9", 106.16, 17.30], ["M9", 106.16, 19.80], ["M9", 106.16, 22.30], ["M9", 106.16, 24.80], ["M9", 106.16, 27.30], ["M9", 106.16, 29.80],
+    ["M9", 110.16, 14.80], ["M9", 110.16, 17.30], ["M9", 110.16, 19.80], ["M9", 110.16, 22.30], ["M9", 110.16, 24.80], ["M9", 110.16, 27.30], ["M9", 110.16, 29.80],
+    ["M9", 58.16, 54.80], ["M9", 58.16, 57.30], ["M9", 58.16, 59.80], ["M9", 58.16, 62.30], ["M9", 58.16, 64.80], ["M9", 58.16, 67.30], ["M9", 58.16, 69.80],
+    ["M9", 62.16, 54.80], ["M9", 62.16, 57.30], ["M9", 62.16, 59.80], ["M9", 62.16, 62.30], ["M9", 62.16, 64.80], ["M9", 62.16, 67.30], ["M9", 62.16, 69.80],
+    ["M9", 66.16, 54.80], ["M9", 66.16, 57.30], ["M9", 66.16, 59.80], ["M9", 66.16, 62.30], ["M9", 66.16, 64.80], ["M9", 66.16, 67.30], ["M9", 66.16, 69.80],
+    ["M9", 70.16, 54.80], ["M9", 70.16, 57.30], ["M9", 70.16, 59.80], ["M9", 70.16, 62.30], ["M9", 70.16, 64.80], ["M9", 70.16, 67.30], ["M9", 70.16, 69.80],
+    ["M9", 18.16, 94.80], ["M9", 18.16, 97.30], ["M9", 18.16, 99.80], ["M9", 18.16, 102.30], ["M9", 18.16, 104.80], ["M9", 18.16, 107.30], ["M9", 18.16, 109.80],
+    ["M9", 22.16, 94.80], ["M9", 22.16, 97.30], ["M9", 22.16, 99.80], ["M9", 22.16, 102.30], ["M9", 22.16, 104.80], ["M9", 22.16, 107.30], ["M9", 22.16, 109.80],
+    ["M9", 26.16, 94.80], ["M9", 26.16, 97.30], ["M9", 26.16, 99.80], ["M9", 26.16, 102.30], ["M9", 26.16, 104.80], ["M9", 26.16, 107.30], ["M9", 26.16, 109.80],
+    ["M9", 30.16, 94.80], ["M9", 30.16, 97.30], ["M9", 30.16, 99.80], ["M9", 30.16, 102.30], ["M9", 30.16, 104.80], ["M9", 30.16, 107.30], ["M9", 30.16, 109.80],
+    ["M9", 98.16, 94.80], ["M9", 98.16, 97.30], ["M9", 98.16, 99.80], ["M9", 98.16, 102.30], ["M9", 98.16, 104.80], ["M9", 98.16, 107.30], ["M9", 98.16, 109.80],
+    ["M9", 102.16, 94.80], ["M9", 102.16, 97.30], ["M9", 102.16, 99.80], ["M9", 102.16, 102.30], ["M9", 102.16, 104.80], ["M9", 102.16, 107.30], ["M9", 102.16, 109.80],
+    ["M9", 106.16, 94.80], ["M9", 106.16, 97.30], ["M9", 106.16, 99.80], ["M9", 106.16, 102.30], ["M9", 106.16, 104.80], ["M9", 106.16, 107.30], ["M9", 106.16, 109.80],
+    ["M9", 110.16, 94.80], ["M9", 110.16, 97.30], ["M9", 110.16, 99.80], ["M9", 110.16, 102.30], ["M9", 110.16, 104.80], ["M9", 110.16, 107.30], ["M9", 110.16, 109.80],
+    ["M9", 58.16, 134.80], ["M9", 58.16, 137.30], ["M9", 58.16, 139.80], ["M9", 58.16, 142.30], ["M9", 58.16, 144.80], ["M9", 58.16, 147.30], ["M9", 58.16, 149.80],
+    ["M9", 62.16, 134.80], ["M9", 62.16, 137.30], ["M9", 62.16, 139.80], ["M9", 62.16, 142.30], ["M9", 62.16, 144.80], ["M9", 62.16, 147.30], ["M9", 62.16, 149.80],
+    ["M9", 66.16, 134.80], ["M9", 66.16, 137.30], ["M9", 66.16, 139.80], ["M9", 66.16, 142.30], ["M9", 66.16, 144.80], ["M9", 66.16, 147.30], ["M9", 66.16, 149.80],
+    ["M9", 70.16, 134.80], ["M9", 70.16, 137.30], ["M9", 70.16, 139.80], ["M9", 70.16, 142.30], ["M9", 70.16, 144.80], ["M9", 70.16, 147.30], ["M9", 70.16, 149.80],
+    ["M9", 18.16, 174.80], ["M9", 18.16, 177.30], ["M9", 18.16, 179.80], ["M9", 18.16, 182.30], ["M9", 18.16, 184.80], ["M9", 18.16, 187.30], ["M9", 18.16, 189.80],
+    ["M9", 22.16, 174.80], ["M9", 22.16, 177.30], ["M9", 22.16, 179.80], ["M9", 22.16, 182.30], ["M9", 22.16, 184.80], ["M9", 22.16, 187.30], ["M9", 22.16, 189.80],
+    ["M9", 26.16, 174.80], ["M9", 26.16, 177.30], ["M9", 26.16, 179.80], ["M9", 26.16, 182.30], ["M9", 26.16, 184.80], ["M9", 26.16, 187.30], ["M9", 26.16, 189.80],
+    ["M9", 30.16, 174.80], ["M9", 30.16, 177.30], ["M9", 30.16, 179.80], ["M9", 30.16, 182.30], ["M9", 30.16, 184.80], ["M9", 30.16, 187.30], ["M9", 30.16, 189.80],
+    ["M9", 98.16, 174.80], ["M9", 98.16, 177.30], ["M9", 98.16, 179.80], ["M9", 98.16, 182.30], ["M9", 98.16, 184.80], ["M9", 98.16, 187.30], ["M9", 98.16, 189.80],
+    ["M9", 102.16, 174.80], ["M9", 102.16, 177.30], ["M9", 102.16, 179.80], ["M9", 102.16, 182.30], ["M9", 102.16, 184.80], ["M9", 102.16, 187.30], ["M9", 102.16, 189.80],
+    ["M9", 106.16, 174.80], ["M9", 106.16, 177.30], ["M9", 106.16, 179.80], ["M9", 106.16, 182.30], ["M9", 106.16, 184.80], ["M9", 106.16, 187.30], ["M9", 106.16, 189.80],
+    ["M9", 110.16, 174.80], ["M9", 110.16, 177.30], ["M9", 110.16, 179.80], ["M9", 110.16, 182.30], ["M9", 110.16, 184.80], ["M9", 110.16, 187.30], ["M9", 110.16, 189.80]
+]
+sources.VSS = [
+    ["M9", 60.16, 14.80], ["M9", 60.16, 17.30], ["M9", 60.16, 19.80], ["M9", 60.16, 22.30], ["M9", 60.16, 24.80], ["M9", 60.16, 27.30], ["M9", 60.16, 29.80],
+    ["M9", 64.16, 14.80], ["M9", 64.16, 17.30], ["M9", 64.16, 19.80], ["M9", 64.16, 22.30], ["M9", 64.16, 24.80], ["M9", 64.16, 27.30], ["M9", 64.16, 29.80],
+    ["M9", 68.16, 14.80], ["M9", 68.16, 17.30], ["M9", 68.16, 19.80], ["M9", 68.16, 22.30], ["M9", 68.16, 24.80], ["M9", 68.16, 27.30], ["M9", 68.16, 29.80],
+    ["M9", 20.16, 54.80], ["M9", 20.16, 57.30], ["M9", 20.16, 59.80], ["M9", 20.16, 62.30], ["M9", 20.16, 64.80], ["M9", 20.16, 67.30], ["M9", 20.16, 69.80],
+    ["M9", 24.16, 54.80], ["M9", 24.16, 57.30], ["M9", 24.16, 59.80], ["M9", 24.16, 62.30], ["M9", 24.16, 64.80], ["M9", 24.16, 67.30], ["M9", 24.16, 69.80],
+    ["M9", 28.16, 54.80], ["M9", 28.16, 57.30], ["M9", 28.16, 59.80], ["M9", 28.16, 62.30], ["M9", 28.16, 64.80], ["M9", 28.16, 67.30], ["M9", 28.16, 69.80],
+    ["M9", 100.16, 54.80], ["M9", 100.16, 57.30], ["M9", 100.16, 59.80], ["M9", 100.16, 62.30], ["M9", 100.16, 64.80], ["M9", 100.16, 67.30], ["M9", 100.16, 69.80],
+    ["M9", 104.16, 54.80], ["M9", 104.16, 57.30], ["M9", 104.16, 59.80], ["M9", 104.16, 62.30], ["M9", 104.16, 64.80], ["M9", 104.16, 67.30], ["M9", 104.16, 69.80],
+    ["M9", 108.16, 54.80], ["M9", 108.16, 57.30], ["M9", 108.16, 59.80], ["M9", 108.16, 62.30], ["M9", 108.16, 64.80], ["M9", 108.16, 67.30], ["M9", 108.16, 69.80],
+    ["M9", 60.16, 94.80], ["M9", 60.16, 97.30], ["M9", 60.16, 99.80], ["M9", 60.16, 102.30], ["M9", 60.16, 104.80], ["M9", 60.16, 107.30], ["M9", 60.16, 109.80],
+    ["M9", 64.16, 94.80], ["M9", 64.16, 97.30], ["M9", 64.16, 99.80], ["M9", 64.16, 102.30], ["M9", 64.16, 104.80], ["M9", 64.16, 107.30], ["M9", 64.16, 109.80],
+    ["M9", 68.16, 94.80], ["M9", 68.16, 97.30], ["M9", 68.16, 99.80], ["M9", 68.16, 102.30], ["M9", 68.16, 104.80], ["M9", 68.16, 107.30], ["M9", 68.16, 109.80],
+    ["M9", 20.16, 134.80], ["M9", 20.16, 137.30], ["M9", 20.16, 139.80], ["M9", 20.16, 142.30], ["M9", 20.16, 144.80], ["M9", 20.16, 147.30], ["M9", 20.16, 149.80],
+    ["M9", 24.16, 134.80], ["M9", 24.16, 137.30], ["M9", 24.16, 139.80], ["M9", 24.16, 142.30], ["M9", 24.16, 144.80], ["M9", 24.16, 147.30], ["M9", 24.16, 149.80],
+    ["M9", 28.16, 134.80], ["M9", 28.16, 137.30], ["M9", 28.16, 139.80], ["M9", 28.16, 142.30], ["M9", 28.16, 144.80], ["M9", 28.16, 147.30], ["M9", 28.16, 149.80],
+    ["M9", 100.16, 134.80], ["M9", 100.16, 137.30], ["M9", 100.16, 139.80], ["M9", 100.16, 142.30], ["M9", 100.16, 144.80], ["M9", 100.16, 147.30], ["M9", 100.16, 149.80],
+    ["M9", 104.16, 134.80], ["M9", 104.16, 137.30], ["M9", 104.16, 139.80], ["M9", 104.16, 142.30], ["M9", 104.16, 144.80], ["M9", 104.16, 147.30], ["M9", 104.16, 149.80],
+    ["M9", 108.16, 134.80], ["M9", 108.16, 137.30], ["M9", 108.16, 139.80], ["M9", 108.16, 142.30], ["M9", 108.16, 144.80], ["M9", 108.16, 147.30], ["M9", 108.16, 149.80],
+    ["M9", 60.16, 174.80], ["M9", 60.16, 177.30], ["M9", 60.16, 179.80], ["M9", 60.16, 182.30], ["M9", 60.16, 184.80], ["M9", 60.16, 187.30], ["M9", 60.16, 189.80],
+    ["M9", 64.16, 174.80], ["M9", 64.16, 177.30], ["M9", 64.16, 179.80], ["M9", 64.16, 182.30], ["M9", 64.16, 184.80], ["M9", 64.16, 187.30], ["M9", 64.16, 189.80],
+    ["M9", 68.16, 174.80], ["M9", 68.16, 177.30], ["M9", 68.16, 179.80], ["M9", 68.16, 182.30], ["M9", 68.16, 184.80], ["M9", 68.16, 187.30], ["M9", 68.16, 189.80]
+]
