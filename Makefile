@@ -51,7 +51,7 @@ $(eval $(call openroad_stage,pdn,,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call openroad_stage,place,$(SDC) flow/layout_image.py,$(BUILD)/pdn/$(DESIGN).odb))
 $(eval $(call openroad_stage,cts,$(SDC),$(BUILD)/place/$(DESIGN).odb))
 $(eval $(call openroad_stage,route,$(SDC) flow/route_layers.tcl,$(BUILD)/cts/$(DESIGN).odb))
-$(eval $(call openroad_stage,eco,$(SDC) flow/route_layers.tcl,$(BUILD)/route/$(DESIGN).odb))
+$(eval $(call openroad_stage,eco,$(SDC) flow/route_layers.tcl scripts/extract_parasitics.tcl scripts/timing_session.tcl,$(BUILD)/route/$(DESIGN).odb))
 $(eval $(call openroad_stage,final,$(SDC),$(BUILD)/eco/$(DESIGN).odb))
 
 # CI: the flow through placement, failing on an unconstrained endpoint, a constraint that matches nothing,

@@ -14,10 +14,12 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M6-M7
 set_wire_rc -clock -layers {M6 M7}
 source flow/route_layers.tcl
 
-# parasitics of the routed wires, one extraction for both corners as the kit has one set of rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/routed.spef
+# Parasitics of the routed wires, one extraction for both corners as the kit has one set of rules. It runs in
+# a session of its own, because OpenRCX rewrites the wires that it reads: after it, the router found 709,403
+# violations at 30% of its first pass on an unchanged database (runs/019).
+set ::env(DATABASE) $build_dir/route/$design.odb
+set ::env(SPEF_OUT) $stage_dir/routed.spef
+exec openroad -no_init -threads $thread_count -exit scripts/extract_parasitics.tcl > $stage_dir/extract.log 2>@1
 read_spef -corner ss $stage_dir/routed.spef
 read_spef -corner ff $stage_dir/routed.spef
 set report [open $stage_dir/summary.rpt w]
@@ -51,12 +53,12 @@ remove_fillers
 global_route -start_incremental
 set test_inputs [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_inputs
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # hold buffers as in the clock stage
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # Cells that the repairs left alone are locked while the new and resized ones are legalized, so that routed
@@ -76,7 +78,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Wires of the touched nets are taken out, so that the router lays them again to their new pins.
+# Every wire is taken out and the router lays the block again on the guides, the touched nets' guides new.
+# Routed again only where the repairs touched it, the block stopped twice with DRT-1231 on scan enable pins
+# that the repairs had not changed and ended with 44 violations (runs/019). The margins above cover the
+# change of route.
 set touched 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -90,9 +95,39 @@ foreach net [$block getNets] {
         incr touched
     }
 }
-puts "eco: $touched nets to route again"
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: $touched nets touched, every net routed again"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
-detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# The router can stop on a pin that it finds without an access point (DRT-1231), also on a net that the
+# repairs left alone. That net's wires are taken off as well and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt == 4 || $pins eq ""} {
+        error $message
+    }
+    foreach {match pin_name} $pins {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            error "$message: no pin $pin_name"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: wires of [$net getName] taken off for $pin_name"
+    }
+}
 
 filler_placement [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat $cell _ASAP7_75t_L}]
 global_connect

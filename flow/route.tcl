@@ -25,9 +25,12 @@ report_tns >> $stage_dir/global_route.rpt
 # Repair on global-route parasitics, with the test inputs free for the electrical part as in the clock stage.
 # Hold is repaired in the clock stage only: on global-route parasitics one round on 2,103 endpoints had not ended
 # after 20 minutes.
+# The slew margin covers the rise from these estimates to the routed wires: in the first routed database of
+# the current floorplan 79 nets were over the limit by up to 27% (runs/018), and the router's own rerouting of a
+# routed block is slow.
 set test_inputs [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_inputs
-repair_design
+repair_design -slew_margin 25
 set_case_analysis 0 $test_inputs
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
