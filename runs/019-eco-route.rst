@@ -30,5 +30,5 @@ repeater channel. The same happened on the routed database of the new power grid
 ``u_noc_stage1._462_/SE`` after iteration 1.
 
 The ECO stage now takes every wire out after the repairs and routes the block again on the guides, as the
-route stage does, with a 10% slew margin and a 10 ps hold margin for the change of route. The incremental
-route is kept for a pin that loses its access point (its net's wires are taken off, up to four attempts).
+route stage does, with a 10% slew margin and a 10 ps hold margin for the change of route. The retry for a
+pin that loses its access point (its net's wires taken off, up to four attempts) stays in the stage.
