@@ -20,3 +20,9 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 014,2026-12-25,route (detailed),05:14 (repeater channel),,,,0,1160,,,6376,"detailed route in iteration 14 when the work landed: 1160 violations after iteration 13 (run 010: 167), at the ingress west edge, where the row inputs' hold buffers crowd (224 in one 10 um tile)"
 015,2026-12-25,route (global),05:14 rebuilt at 656c518 (early row inputs),-1.8,-7.4,3.2,0,,14163,58,5645,"clock stage and global route only, before repair: wire 628998 um; placement reproduced to the report line in a fresh build folder"
 016,2026-12-25,cts,05:14 rebuilt at 656c518 (early row inputs),24.5,0,13.6,,,14096,58,3371,"hold repair with HB1xp67 to HB4xp67 free: 3363 HB4xp67 and 8 BUFx2 against 5645 BUFx2; 1146 against 2598 in the 20 um next to the west edge"
+017,2026-12-25,pdn (drop estimate),05:14 rebuilt at 656c518 (early row inputs),,,,,,,,,"grid analysis with run 011 instance power: 3.99% VDD on the old grid at one feed point a strap, 2.48% at seven points a strap under each pad; new grid (M8 and M9 at 4.0 um, M5 at 2.7 um) 1.13% VDD and 1.07% VSS on the placed database"
+018,2026-12-25,route (detailed),05:14 rebuilt at 656c518 (early row inputs),30.2,0,4.7,0,0,,,3371,"old grid, HB4xp67 hold buffers: detailed route 0 violations after 9 iterations (27 min 47 s, against a stall in runs/014); 79 nets over the slew limit on the routed wires (worst 152.7 ps)"
+019,2026-12-25,eco (trials),05:14 rebuilt at 656c518 (early row inputs),,,,,44,,,,"extraction in the ECO session: 1551156 router violations in iteration 0; extraction in its own session: routed, but DRT-1231 on a scan enable pin and 44 violations left after the retry"
+020,2026-12-25,eco,05:14 rebuilt at 656c518 (early row inputs),29.4,0,1.7,0,0,,,3494,"new grid: 85 slew repairs (93 buffers), 123 hold buffers, one clock leaf split in three, two hold buffers ahead of each reset synchronizer, whole block routed again: 0 violations after 7 iterations"
+021,2026-12-25,final and sign-off,05:14 rebuilt at 656c518 (early row inputs),20.9,0,9.3,0,0,6259.5,58.4,3494,"SIGNOFF FAIL with 27 of 28 checks passing: electrical 10 slew pins over 120 ps at SS (7 data, 3 clk_noc buffer inputs); IR 1.10% VDD and 1.03% VSS; port skew 27.7 ps; clock pin slew 37 ps at TT"
+022,2026-12-25,patch and sign-off,05:14 rebuilt at 656c518 (early row inputs),20.7,0,9.3,0,0,6262.1,58.4,3495,"SIGNOFF OPEN, 27 of 28 checks pass; electrical open with 6 pins over 120 ps at SS (3 on the clk_noc net to the second bus stage); IR 1.10% VDD and 1.03% VSS; own checks: clock-tree pins over 70 ps 37 at SS, clock wire below M6 1928 um"
