@@ -60,7 +60,9 @@ The three clk_noc buffers hang on ``clknet_1_0_0_clk_noc``, which ``clkbuf_1_0_0
 drives about 100 um south to the second bus stage. The global route gave this net M6 and M7 guides apart from
 its pins' via stacks. The flow's repairs leave clock nets to the tree builder, so neither the ECO nor the patch
 stage touched it; a buffer on the southern branch would add to the clk_noc port skew, which is 38 ps against
-45.5 ps. The three data pins are on two nets of repair buffers that legalization placed far from their loads:
+45.5 ps. In a what-if on the final database at SS (own extraction), BUFx16f and BUFx24 in place of the
+BUFx12f driver brought the worst of the three inputs from 139.1 ps to 134.2 ps and 130.5 ps, while the load
+beside the driver fell from 53.7 ps to 39.9 ps: the slew comes from the wire, not the driver. The three data pins are on two nets of repair buffers that legalization placed far from their loads:
 ``wire25554`` (BUFx3) stands at (39.0, 101.3) um in the repeater channel and drives ``u_noc_stage2._1091_`` at
 (60.3, 9.2) um, and ``wire25402`` at (9.8, 111.2) um drives ``wire25401`` at (14.6, 80.7) um. The ECO and patch
 stages let new cells move up to 1,500 sites, which such a buffer used; the patch stage runs one round. None of
