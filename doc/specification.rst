@@ -186,7 +186,32 @@ The macro area is 7,870 um2. Levels 5, 6 and 7 use 32, 64 and 128 words of their
 Floorplan
 ---------
 
-The core is a rectangle 1.6 times taller than wide. Its area is the first synthesized netlist's cell area, with scan flops, plus the macro area, divided by the starting utilization of 0.52. With the plan's estimate of 3,400 um2 of cells this is 21,670 um2, or about 116 um by 186 um.
+The core is a rectangle 1.6 times taller than wide. Its area is the synthesized netlist's cell area, with every flop counted at the size of its scan twin, plus the macro area, divided by the starting utilization of 0.52. The floorplan stage computes it from the synthesis of the frozen RTL (commit db66234), which ``make synth`` and ``make floorplan`` built for the database of runs/022.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - figure
+     - value
+   * - cells by unit, the nine macros included, before tie cells and buffering (synthesis statistic)
+     - 32,778, of them 6,816 flops
+   * - area by unit, with the macros' Liberty area of 7,652 um2
+     - 11,964 um2
+   * - standard cells of the written netlist
+     - 32,901 cells, 4,318 um2
+   * - the same with every flop as ``SDFHx1`` (floorplan report)
+     - 4,815.0 um2
+   * - macro area, from the macros' LEF
+     - 7,869.6 um2
+   * - core, 12,684.6 um2 at 52%, snapped to sites and rows
+     - 123.498 x 197.640 um, 24,408 um2, 52.0%
+   * - die, with 2.16 um east and west and 3.51 um north and south
+     - 127.818 x 204.660 um, 26,159 um2
+
+The die stays within the sign-off limit on die area of at most 26,200 um2. The margins are 40 sites on the east and west sides and the same times 1.6, rounded to 13 rows, on the north and south sides, so the die keeps the aspect of the core. The plan's estimate of 3,400 um2 of cells gave a core of about 116 by 186 um. The synthesized cells need 42% more area, and each side of the core grew by about 6%.
+
+The requirement's figure of about 50,000 placed cells is an estimate. The placed block of runs/022 holds 44,138 cells, counted by the sign-off with the clock trees, the hold buffers and the repair buffers, against 30,000 to 35,000 in the plan's estimate. The number of tree levels held in flops moves the count most, and the requirements accept four or five after trial synthesis at the same row rate. Five are built, the larger of the two, so no accepted setting brings the block closer to 50,000, and the design is neither padded nor cut. The planned size is therefore corrected to the placed count of about 44,000 cells.
 
 ::
 
@@ -203,12 +228,14 @@ The core is a rectangle 1.6 times taller than wide. Its area is the first synthe
    +--------------------------------------------------+
               south: noc_rd_out
 
-The four row-buffer macros form a block of two columns of two, 66.5 um by 93.6 um, in the middle of the core. The west column holds the low 256 bits of both banks with its pins facing west to the ingress, and the east column holds the high 256 bits, mirrored, with its pins facing east to the egress. Each data bit therefore crosses the block once on M6, on its write or on its read. A single column of four macros is 187.2 um tall and does not fit the 186 um outline.
+The four row-buffer macros form a block of two columns of two in the middle of the core, 66.5 um wide and 99.8 um tall with the repeater channel between its halves. The west column holds the low 256 bits of both banks with its pins facing west to the ingress, and the east column holds the high 256 bits, mirrored, with its pins facing east to the egress. Each data bit therefore crosses the block once on M6, on its write or on its read. A single column of four macros would be 187.2 um tall and would leave 10.4 um of the core's height for the tree SRAMs (21.6 um), the state SRAMs (33.6 um) and both bus strips.
 
 The tree, its three SRAMs and the first bus stage lie north of the block. The buffer manager, the two state SRAMs and the second bus stage lie south of it. The SRAMs face the logic that drives them.
 
 Pins
 ~~~~
+
+The positions are those of the final database of runs/022. The integration notes, section Pins, give them by interface.
 
 .. list-table::
    :header-rows: 1
@@ -216,25 +243,41 @@ Pins
    * - edge
      - pins
      - layer
-     - tracks on the edge
+     - span along the edge
    * - west
-     - 515 row and configuration inputs, ``s_row_tready``, ``clk_core``, ``rst_core_n``, scan
-     - M4, M6
-     - about 3,900 on M4
+     - 515 row and configuration pins with ``s_row_tready``
+     - M6
+     - y 69.6 to 135.4 um
+   * - west
+     - ``clk_core``, ``rst_core_n``
+     - M4
+     - y 102.3 and 103.3 um
+   * - west
+     - 26 scan pins, at the south end
+     - M4
+     - y 7.5 to 19.5 um
    * - east
-     - 554 write, 42 descriptor and 28 free-page pins
-     - M4, M6
-     - about 3,900 on M4
+     - 554 write pins
+     - M6
+     - y 64.5 to 135.2 um
+   * - east
+     - 42 descriptor and 28 free-page pins
+     - M6
+     - y 38.5 to 47.3 um
    * - north
-     - 576 bus inputs, ``clk_noc``, ``rst_noc_n``
-     - M5, M7
-     - about 2,400 on M5
+     - 576 bus inputs
+     - M7
+     - x 27.0 to 100.6 um
+   * - north
+     - ``clk_noc``, ``rst_noc_n``
+     - M5
+     - x 63.9 and 64.9 um
    * - south
-     - 576 bus outputs, scan
-     - M5, M7
-     - about 2,400 on M5
+     - 576 bus outputs
+     - M7
+     - x 27.0 to 100.6 um
 
-Row, write and free-page pins are ordered by bit along the middle band of their edges, next to the macro pins that they feed.
+Row and write pins are ordered by bit along the middle band of the west and east edges, every other M6 track, next to the row-buffer pins that they feed. The descriptor and free-page pins stand further south, beside the buffer manager.
 
 Crossing bus
 ~~~~~~~~~~~~
