@@ -85,17 +85,4 @@ signoff: $(BUILD)/final/$(DESIGN).odb
 
 include flow/checks.mk
 include flow/ci.mk
-
-# Hand-off views: GDS, abstract LEF, netlist, extracted SPEF, the functional SDC as read, and a timing model for
-# each corner, each written in a session of its own.
-VIEWS := $(BUILD)/views
-VIEW_CORNERS := SS TT FF
-
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(CHECK_SPEF)
-	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(CHECK_SPEF) constraints/func.sdc constraints/shift.sdc constraints/grade.tcl $(VIEWS)/
-	@ls -l $(VIEWS)
-
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb $(CHECK_SPEF) flow/views.tcl $(SDC)
-	@mkdir -p $(VIEWS)
-	CORNER=$* SPEF=$(CHECK_SPEF) $(OPENROAD) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
+include flow/views.mk

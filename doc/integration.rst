@@ -22,16 +22,16 @@ Views
      - signal pins on M4 to M7, supply pins on M8 and M9, obstructions on M1 to M9
    * - timing model
      - ``range_partitioner_SS.lib``, ``range_partitioner_TT.lib``, ``range_partitioner_FF.lib``
-     - one corner per session, from the functional SDC with the grade derates in force. The SDC's BUFx4 driving cell on every input is counted into the model's input arcs.
+     - one corner per session, from the functional SDC without its driving cells, so the integrating level sets its own. ``write_timing_model`` leaves the SDC's derates out, so the models carry no OCV, aging or SRAM derate (runs/023).
    * - netlist
      - ``range_partitioner.v``
      - the final netlist with scan chains
    * - parasitics
      - ``range_partitioner.spef``
-     - extracted from the final layout with the kit's one set of rules
+     - extracted from the final layout with the kit's one set of rules, which serves the SS, TT and FF models
    * - constraints
-     - ``range_partitioner_func.sdc``, and ``func.sdc``, ``shift.sdc`` and ``grade.tcl`` as committed
-     - the functional mode as read, flat, and the block's modes, which read the grade set-up
+     - ``range_partitioner_func.sdc``, ``range_partitioner_shift.sdc``
+     - each mode as sign-off reads it, written out with the grade derates and the port budgets as numbers, so it reads with the netlist and the kit's Liberty alone
 
 Clocks and resets
 -----------------
