@@ -15,8 +15,8 @@ CHECK_MACROS := $(wildcard models/fake*.sv)
 GRADE_DIR := $(BUILD)/grade
 
 .DELETE_ON_ERROR:
-.PHONY: own-checks check-vt check-clock-slew check-clock-layers grade-report xcheck xcheck-rtl xcheck-netlist \
-    scan-shift check-selftest
+.PHONY: own-checks check-vt check-clock-slew check-clock-layers clock-picture grade-report xcheck xcheck-rtl \
+    xcheck-netlist scan-shift check-selftest
 
 own-checks: check-vt check-clock-slew check-clock-layers grade-report xcheck-rtl xcheck-netlist scan-shift
 
@@ -46,18 +46,34 @@ $(CLOCK_SLEW_RUNS): clock-slew-%: $(CHECK_ODB) $(CHECK_SPEF) $(CHECK_SDC) $(CHEC
 	@DATABASE=$(CHECK_ODB) SPEF=$(CHECK_SPEF) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	    $(call check_openroad,scripts/check_clock_slew.tcl,$(CHECKS)/clock_slew/$*.log)
 
-# The figure is written even when the check fails, because the grade report shows it either way.
+# The figure and the net names are written even when the check fails, because the grade report and the picture
+# show them either way.
 $(CHECKS)/clock_layers.txt: $(CHECK_ODB) $(CHECK_SDC) $(CHECK_SESSION) scripts/check_clock_layers.tcl
 	@mkdir -p $(CHECKS)
-	@rm -f $@
-	-@DATABASE=$(CHECK_ODB) RESULT=$@ $(call check_openroad,scripts/check_clock_layers.tcl,$(CHECKS)/clock_layers.log)
+	@rm -f $@ $(CHECKS)/clock_nets_above_leaves.txt
+	-@DATABASE=$(CHECK_ODB) RESULT=$@ NETS_RESULT=$(CHECKS)/clock_nets_above_leaves.txt \
+	    $(call check_openroad,scripts/check_clock_layers.tcl,$(CHECKS)/clock_layers.log)
 
 check-clock-layers: $(CHECKS)/clock_layers.txt
 	@grep -q '^pass ' $(CHECKS)/clock_layers.log || (grep -E '^FAIL' $(CHECKS)/clock_layers.log; exit 1)
 	@grep -E '^pass ' $(CHECKS)/clock_layers.log
 
-# grade report: each mode at SS (setup) and FF (hold), with and without the aging derate
-GRADE_RESULTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach aging,1 0,$(GRADE_DIR)/$(mode)_$(corner)_aging$(aging).txt)))
+# Picture of the clock nets above the leaves by routing layer. The committed doc/images/clock_nets.png is a copy.
+CHECK_DEF := $(BUILD)/final/$(DESIGN).def
+CHECK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(shell jq -r '.macros[]' design.json),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+$(CHECKS)/clock_nets.png: $(CHECKS)/clock_layers.txt $(CHECK_DEF) scripts/clock_net_image.py
+	$(PYTHON_EXE) scripts/clock_net_image.py --def $(CHECK_DEF) --nets $(CHECKS)/clock_nets_above_leaves.txt \
+	    --lefs $(CHECK_LEFS) --png $@
+
+clock-picture: $(CHECKS)/clock_nets.png
+
+# grade report: each mode at SS (setup and hold) and FF (hold), with and without the aging derate, and at TT with
+# it for the transition
+GRADE_SESSIONS := SS_aging1 SS_aging0 FF_aging1 FF_aging0 TT_aging1
+GRADE_RESULTS := $(foreach mode,func shift,$(foreach session,$(GRADE_SESSIONS),$(GRADE_DIR)/$(mode)_$(session).txt))
 
 $(GRADE_DIR)/%.txt: $(CHECK_ODB) $(CHECK_SPEF) $(CHECK_SDC) $(CHECK_SESSION) scripts/grade_timing.tcl
 	@mkdir -p $(GRADE_DIR)
@@ -65,7 +81,7 @@ $(GRADE_DIR)/%.txt: $(CHECK_ODB) $(CHECK_SPEF) $(CHECK_SDC) $(CHECK_SESSION) scr
 	    CORNER=$(word 2,$(subst _, ,$*)) GRADE_AGING=$(subst aging,,$(word 3,$(subst _, ,$*))) \
 	    $(call check_openroad,scripts/grade_timing.tcl,$(GRADE_DIR)/$*.log)
 
-grade-report: $(GRADE_RESULTS) $(CHECKS)/clock_layers.txt scripts/grade_report.tcl
+grade-report: $(GRADE_RESULTS) $(CHECKS)/clock_layers.txt $(CHECKS)/clock_nets.png scripts/grade_report.tcl
 	GRADE_DIR=$(GRADE_DIR) LAYERS_RESULT=$(CHECKS)/clock_layers.txt tclsh scripts/grade_report.tcl
 
 # Run-time cell models for Icarus: the kit's RVT models, copied for each threshold voltage by suffix, with 10 ps
@@ -137,6 +153,10 @@ $(SELFTEST)/lower/clock_case.odb: tests/cases/clock_tree_case.tcl tests/cases/cl
 	@mkdir -p $(SELFTEST)
 	CASE_DIR=$(SELFTEST)/lower CASE_TREE=0 CASE_CLOCK_LAYERS=M2-M3 $(CHECK_OPENROAD) tests/cases/clock_tree_case.tcl > $(SELFTEST)/lower.log 2>&1
 
+$(SELFTEST)/bare/clock_case.odb: tests/cases/clock_tree_case.tcl tests/cases/clock_tree_case.sdc
+	@mkdir -p $(SELFTEST)
+	CASE_DIR=$(SELFTEST)/bare CASE_TREE=0 CASE_GATE=0 $(CHECK_OPENROAD) tests/cases/clock_tree_case.tcl > $(SELFTEST)/bare.log 2>&1
+
 $(SELFTEST)/vt/vt_case.odb: tests/cases/vt_case.tcl tests/cases/vt_slvt_heavy.v
 	@mkdir -p $(SELFTEST)
 	CASE_DIR=$(SELFTEST)/vt $(CHECK_OPENROAD) tests/cases/vt_case.tcl > $(SELFTEST)/vt.log 2>&1
@@ -144,7 +164,7 @@ $(SELFTEST)/vt/vt_case.odb: tests/cases/vt_case.tcl tests/cases/vt_slvt_heavy.v
 CASE_SESSION = SDC=tests/cases/clock_tree_case.sdc SCRATCH_DIR=$(SELFTEST)/$(1) DATABASE=$(SELFTEST)/$(1)/clock_case.odb
 
 # The case has one SDC, which stands for both modes of the grade report.
-CASE_GRADE_RESULTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach aging,1 0,$(SELFTEST)/grade/$(mode)_$(corner)_aging$(aging).txt)))
+CASE_GRADE_RESULTS := $(foreach mode,func shift,$(foreach session,$(GRADE_SESSIONS),$(SELFTEST)/grade/$(mode)_$(session).txt))
 
 $(SELFTEST)/grade/%.txt: $(SELFTEST)/upper/clock_case.odb $(CHECK_SESSION) scripts/grade_timing.tcl
 	@mkdir -p $(SELFTEST)/grade
@@ -152,9 +172,11 @@ $(SELFTEST)/grade/%.txt: $(SELFTEST)/upper/clock_case.odb $(CHECK_SESSION) scrip
 	    CORNER=$(word 2,$(subst _, ,$*)) GRADE_AGING=$(subst aging,,$(word 3,$(subst _, ,$*))) \
 	    $(call check_openroad,scripts/grade_timing.tcl,$(SELFTEST)/grade/$*.log)
 
-check-selftest: $(SELFTEST)/upper/clock_case.odb $(SELFTEST)/lower/clock_case.odb $(SELFTEST)/vt/vt_case.odb \
-    $(CHECKS)/cells/models.f $(CASE_GRADE_RESULTS)
-	@mkdir -p $(SELFTEST)/grade_missing
+check-selftest: $(SELFTEST)/upper/clock_case.odb $(SELFTEST)/lower/clock_case.odb $(SELFTEST)/bare/clock_case.odb \
+    $(SELFTEST)/vt/vt_case.odb $(CHECKS)/cells/models.f $(CASE_GRADE_RESULTS)
+	@mkdir -p $(SELFTEST)/grade_missing $(SELFTEST)/grade_no_hold
+	@cp $(CASE_GRADE_RESULTS) $(SELFTEST)/grade_no_hold/
+	@cp tests/cases/grade_result_no_hold.txt $(SELFTEST)/grade_no_hold/func_SS_aging1.txt
 	$(call expect_pass,vt_share_clock_case,DATABASE=$(SELFTEST)/upper/clock_case.odb $(CHECK_OPENROAD) scripts/check_vt_share.tcl,^pass)
 	$(call expect_failure,vt_share_slvt_heavy,DATABASE=$(SELFTEST)/vt/vt_case.odb $(CHECK_OPENROAD) scripts/check_vt_share.tcl,^FAIL  SLVT share)
 	$(call expect_failure,vt_share_missing_database,DATABASE=$(SELFTEST)/missing.odb $(CHECK_OPENROAD) scripts/check_vt_share.tcl,ORD-0007)
@@ -163,8 +185,13 @@ check-selftest: $(SELFTEST)/upper/clock_case.odb $(SELFTEST)/lower/clock_case.od
 	$(call expect_failure,clock_slew_unrouted,SDC=tests/cases/clock_tree_case.sdc SCRATCH_DIR=$(SELFTEST)/vt DATABASE=$(SELFTEST)/vt/vt_case.odb $(CHECK_OPENROAD) scripts/check_clock_slew.tcl,no routed net)
 	$(call expect_pass,clock_layers_upper,$(call CASE_SESSION,upper) $(CHECK_OPENROAD) scripts/check_clock_layers.tcl,^pass)
 	$(call expect_failure,clock_layers_lower,$(call CASE_SESSION,lower) $(CHECK_OPENROAD) scripts/check_clock_layers.tcl,lies below M6)
+	$(call expect_failure,clock_layers_bare,$(call CASE_SESSION,bare) $(CHECK_OPENROAD) scripts/check_clock_layers.tcl,^FAIL  no clock net above the leaves)
+	$(call expect_pass,clock_picture_upper,$(PYTHON_EXE) scripts/clock_net_image.py --def $(SELFTEST)/upper/clock_case.def --nets $(SELFTEST)/upper/clock_nets_above_leaves.txt --lefs $(CHECK_LEFS) --png $(SELFTEST)/upper/clock_nets.png,drawn to)
+	$(call expect_failure,clock_picture_bare,$(PYTHON_EXE) scripts/clock_net_image.py --def $(SELFTEST)/bare/clock_case.def --nets $(SELFTEST)/bare/clock_nets_above_leaves.txt --lefs $(CHECK_LEFS) --png $(SELFTEST)/bare/clock_nets.png,^FAIL  no clock net above the leaves)
+	$(call expect_failure,clock_picture_nets_without_wire,$(PYTHON_EXE) scripts/clock_net_image.py --def $(SELFTEST)/bare/clock_case.def --nets $(SELFTEST)/upper/clock_nets_above_leaves.txt --lefs $(CHECK_LEFS) --png $(SELFTEST)/bare/clock_nets.png,^FAIL  .*wire in)
 	$(call expect_pass,grade_report_case,GRADE_DIR=$(SELFTEST)/grade LAYERS_RESULT=$(SELFTEST)/upper/clock_layers.txt tclsh scripts/grade_report.tcl,^grade report written)
 	$(call expect_failure,grade_report_missing_input,GRADE_DIR=$(SELFTEST)/grade_missing LAYERS_RESULT=$(SELFTEST)/upper/clock_layers.txt tclsh scripts/grade_report.tcl,^FAIL  missing input)
+	$(call expect_failure,grade_report_no_hold_at_SS,GRADE_DIR=$(SELFTEST)/grade_no_hold LAYERS_RESULT=$(SELFTEST)/upper/clock_layers.txt tclsh scripts/grade_report.tcl,func_SS_aging1.txt has no hold)
 	$(call expect_failure,xcheck_unreset_valid,$(CHECK_IVERILOG) -o $(SELFTEST)/xcheck.vvp -s xcheck_tb tests/xcheck/xcheck_tb.sv tests/cases/xcheck_unreset_valid.sv && vvp -n $(SELFTEST)/xcheck.vvp,^XCHECK FAIL)
 	$(call expect_pass,scan_trace_good,NETLIST=tests/cases/scan_chains_good.v SCAN_DIR=$(SELFTEST)/scan NOC_CHAINS=1 $(CHECK_OPENROAD) scripts/scan_shift.tcl,chains traced)
 	$(call expect_pass,scan_shift_good,$(CHECK_IVERILOG) -o $(SELFTEST)/scan_good.vvp -s scan_shift_tb -I $(SELFTEST)/scan tests/scan_shift/scan_shift_tb.sv tests/cases/scan_chains_good.v -f $(CHECKS)/cells/models.f && vvp -n $(SELFTEST)/scan_good.vvp,^SCAN PASS)

@@ -2,6 +2,7 @@ source flow/setup.tcl
 source scripts/timing_session.tcl
 set parasitics none
 set result_file [expr {[info exists ::env(RESULT)] ? $::env(RESULT) : "$scratch_dir/clock_layers.txt"}]
+set nets_file [expr {[info exists ::env(NETS_RESULT)] ? $::env(NETS_RESULT) : "$scratch_dir/clock_nets_above_leaves.txt"}]
 open_timing_session
 
 set block [ord::get_db_block]
@@ -41,6 +42,7 @@ for {set level 1} {$level < $lowest_clock_level} {incr level} {
     dict set allowed $layer_name 0.0
 }
 set net_lengths {}
+set database_names {}
 set unrouted {}
 set unfound {}
 set path [odb::dbWirePath]
@@ -57,6 +59,7 @@ foreach name $upper_nets {
         lappend unfound $name
         continue
     }
+    lappend database_names [$net getName]
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         lappend unrouted $name
@@ -111,6 +114,13 @@ dict for {layer_name length} $counted {
 }
 puts $result [format "total %.3f" $total]
 close $result
+
+# net names as the database writes them, for the picture of these nets
+set names [open $nets_file w]
+foreach name [lsort $database_names] {
+    puts $names $name
+}
+close $names
 
 set failures 0
 if {![llength $upper_nets]} {

@@ -3,7 +3,6 @@ set grade_dir [expr {[info exists ::env(GRADE_DIR)] ? $::env(GRADE_DIR) : "build
 set layers_file [expr {[info exists ::env(LAYERS_RESULT)] ? $::env(LAYERS_RESULT) : "build/checks/clock_layers.txt"}]
 set report_file $grade_dir/grade_report.rst
 set modes {func shift}
-set corners {SS FF}
 
 proc read_result {file_name keys} {
     if {![file readable $file_name]} {
@@ -26,17 +25,38 @@ proc read_result {file_name keys} {
     return $result
 }
 
-set result_keys {check database parasitics total_negative_slack clocks data_slew clock_slew data_slew_over clock_slew_over}
+# Setup is read at SS, hold at SS and FF, and transition at every corner. The derate changes no slew, so
+# transition is taken with the aging in force only, and TT is run that way alone.
+set sessions {SS 1 SS 0 FF 1 FF 0 TT 1}
+set result_keys {database parasitics macro_count setup hold data_slew clock_slew data_slew_over clock_slew_over}
+set check_keys {worst_slack total_negative_slack clocks macro_path}
 foreach mode $modes {
-    foreach corner $corners {
-        foreach aging {1 0} {
-            set results($mode,$corner,$aging) [read_result $grade_dir/${mode}_${corner}_aging$aging.txt $result_keys]
+    foreach {corner aging} $sessions {
+        set file_name $grade_dir/${mode}_${corner}_aging$aging.txt
+        set result [read_result $file_name $result_keys]
+        foreach check {setup hold} {
+            foreach key $check_keys {
+                if {![dict exists $result $check $key]} {
+                    puts "FAIL  input $file_name has no $check $key"
+                    exit 1
+                }
+            }
+            if {![dict size [dict get $result $check clocks]]} {
+                puts "FAIL  input $file_name has no timed $check path"
+                exit 1
+            }
+            if {[dict get $result macro_count] && ![llength [dict get $result $check macro_path]]} {
+                puts "FAIL  input $file_name has no $check path at the macros"
+                exit 1
+            }
         }
+        set results($mode,$corner,$aging) $result
     }
 }
 set layers [read_result $layers_file total]
 set databases [lsort -unique [lmap key [array names results] {dict get $results($key) database}]]
 set spefs [lsort -unique [lmap key [array names results] {dict get $results($key) parasitics}]]
+set macro_count [dict get $results(func,SS,1) macro_count]
 
 proc ps {value} {
     return [format %.1f $value]
@@ -54,28 +74,39 @@ proc table {columns rows} {
     return $text
 }
 
+# a slack with the mark when its path starts or ends at a macro
+proc slack {figures} {
+    lassign $figures value start end estimate
+    return [expr {$estimate ? "[ps $value] (estimate)" : [ps $value]}]
+}
+
 set slack_rows {}
 foreach mode $modes {
-    foreach corner $corners {
-        set with $results($mode,$corner,1)
-        set without $results($mode,$corner,0)
+    foreach {check corner} {setup SS hold SS hold FF} {
+        set with [dict get $results($mode,$corner,1) $check]
+        set without [dict get $results($mode,$corner,0) $check]
         dict for {clock figures} [dict get $with clocks] {
-            set clock_without [expr {[dict exists $without clocks $clock] ? [ps [lindex [dict get $without clocks $clock] 0]] : "none"}]
-            lappend slack_rows [list $mode [dict get $with check] $corner $clock \
-                [ps [lindex $figures 0]] $clock_without "``[lindex $figures 2]``"]
+            set clock_without [expr {[dict exists $without clocks $clock] ? [slack [dict get $without clocks $clock]] : "none"}]
+            lappend slack_rows [list $mode $check $corner $clock [slack $figures] $clock_without "``[lindex $figures 2]``"]
         }
-        lappend slack_rows [list $mode [dict get $with check] $corner "total negative" \
+        if {$macro_count} {
+            set figures [dict get $with macro_path]
+            lappend slack_rows [list $mode $check $corner "paths at the SRAM macros" [slack $figures] \
+                [slack [dict get $without macro_path]] "``[lindex $figures 2]``"]
+        }
+        lappend slack_rows [list $mode $check $corner "total negative" \
             [ps [dict get $with total_negative_slack]] [ps [dict get $without total_negative_slack]] ""]
     }
 }
 
 set slew_rows {}
 foreach mode $modes {
-    foreach corner $corners {
-        set with $results($mode,$corner,1)
+    foreach corner {SS TT FF} {
+        set result $results($mode,$corner,1)
         foreach {kind limit} {data 120 clock 70} {
-            lassign [dict get $with ${kind}_slew] slew pin
-            lappend slew_rows [list $mode $corner $kind [ps $slew] $limit [dict get $with ${kind}_slew_over] "``$pin``"]
+            lassign [dict get $result ${kind}_slew] value pin estimate
+            set worst [expr {$estimate ? "[ps $value] (estimate)" : [ps $value]}]
+            lappend slew_rows [list $mode $corner $kind $worst $limit [dict get $result ${kind}_slew_over] "``$pin``"]
         }
     }
 }
@@ -89,8 +120,14 @@ set report [open $report_file w]
 puts $report "Grade report"
 puts $report "============"
 puts $report ""
-puts $report "Written by scripts/grade_report.tcl. Setup is timed at SS and hold at FF, in each mode, with the grade set-up"
-puts $report "of the constraints. Slack without aging leaves out only the 4% aging derate (GRADE_AGING=0). Times are in ps."
+puts $report "Written by scripts/grade_report.tcl (``make grade-report``) from the routed final database and its extracted"
+puts $report "parasitics, with the grade set-up of the constraints, one corner in each timing session. Setup is timed at SS and"
+puts $report "hold at SS and FF, in each mode. Slack without aging leaves out only the 4% aging derate (GRADE_AGING=0). Times"
+puts $report "are in ps."
+puts $report ""
+puts $report "The SRAM macros have a typical Liberty view only, which every corner reads. A slack whose worst path starts or"
+puts $report "ends at a macro, and a transition on a net with a macro pin, is therefore marked as an estimate, and so is every"
+puts $report "row of paths at the macros."
 puts $report ""
 puts $report [table {input file} [list [list database "``[join $databases {, }]``"] [list parasitics "``[join $spefs {, }]``"]]]
 puts $report ""
@@ -101,12 +138,16 @@ puts $report [table {mode check corner clock "with aging" "without aging" "worst
 puts $report "Transition"
 puts $report "----------"
 puts $report ""
+puts $report "Transition is read at SS, TT and FF with the aging in force. Clock pins are those of the clock network, traced"
+puts $report "from each clock's source through buffers, inverters, gates and muxes to the register and macro clock pins."
+puts $report ""
 puts $report [table {mode corner pins "worst (ps)" "limit (ps)" "pins over" "worst pin"} $slew_rows]
 puts $report "Clock wire above the leaves"
 puts $report "---------------------------"
 puts $report ""
 puts $report "Wire of the clock nets that drive clock buffers or gates, on layers below M6, apart from pin access and via"
-puts $report "stacks, in um. The specification's figure is zero."
+puts $report "stacks, in um, from scripts/check_clock_layers.tcl. The specification's figure is zero. The picture of these nets,"
+puts $report "coloured by routing layer, is written by scripts/clock_net_image.py (``make clock-picture``)."
 puts $report ""
 puts $report [table {layer "wire (um)"} $layer_rows]
 close $report

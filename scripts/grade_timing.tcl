@@ -9,45 +9,109 @@ open_timing_session
 set data_slew_limit 120.0
 set clock_slew_limit 70.0
 
-# setup at the slow corner, hold at the fast one
-set path_delay [expr {$corner eq "FF" ? "min" : "max"}]
-set result [dict create mode $mode corner $corner aging $aging check [expr {$path_delay eq "max" ? "setup" : "hold"}] \
-    database $database parasitics $parasitics]
-dict set result worst_slack [sta::worst_slack -$path_delay]
-dict set result total_negative_slack [sta::total_negative_slack -$path_delay]
-set clock_slacks [dict create]
-foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1] {
-    # paths that only a set_max_delay constrains have no capturing clock
-    set capture [get_property $path_end endpoint_clock]
-    set clock [expr {$capture eq "NULL" ? "set_max_delay" : [get_name $capture]}]
-    dict set clock_slacks $clock [list [get_property $path_end slack] \
-        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+# The macros have a typical view only, which every corner reads, so a figure that rests on one is an estimate.
+set macro_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $macro_names [[$inst getMaster] getName]] >= 0} {
+        lappend macro_cells [get_cells [$inst getName]]
+    }
 }
-dict set result clocks $clock_slacks
+
+proc on_macro {pin} {
+    if {[get_property $pin is_port]} {
+        return 0
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    return [expr {[lsearch -exact $::macro_names [get_property $cell ref_name]] >= 0}]
+}
+
+proc path_figures {path_end} {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    return [list [get_property $path_end slack] [get_full_name $start] [get_full_name $end] \
+        [expr {[on_macro $start] || [on_macro $end]}]]
+}
+
+# worst path of each clock, and the worst path that starts or ends at a macro
+proc check_figures {path_delay} {
+    set figures [dict create worst_slack [sta::worst_slack -$path_delay] \
+        total_negative_slack [sta::total_negative_slack -$path_delay]]
+    set clock_paths [dict create]
+    foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1] {
+        # paths that only a set_max_delay constrains have no capturing clock
+        set capture [get_property $path_end endpoint_clock]
+        set clock [expr {$capture eq "NULL" ? "set_max_delay" : [get_name $capture]}]
+        dict set clock_paths $clock [path_figures $path_end]
+    }
+    dict set figures clocks $clock_paths
+    set macro_path {}
+    if {[llength $::macro_cells]} {
+        foreach direction {-from -to} {
+            foreach path_end [find_timing_paths -path_delay $path_delay $direction $::macro_cells \
+                -group_path_count 1 -endpoint_path_count 1] {
+                set path [path_figures $path_end]
+                if {![llength $macro_path] || [lindex $path 0] < [lindex $macro_path 0]} {
+                    set macro_path $path
+                }
+            }
+        }
+    }
+    dict set figures macro_path $macro_path
+    return $figures
+}
+
+set result [dict create mode $mode corner $corner aging $aging database $database parasitics $parasitics \
+    macro_count [llength $macro_cells]]
+dict set result setup [check_figures max]
+dict set result hold [check_figures min]
 
 # worst transition on the clock network and on everything else
 lassign [clock_network] clock_pins clock_nets
-set clock_names [dict create]
+set clock_pin_set [dict create]
 foreach pin $clock_pins {
-    dict set clock_names [get_full_name $pin] 1
+    dict set clock_pin_set $pin 1
 }
 set worst [dict create data {0.0 -} clock {0.0 -}]
 set over [dict create data 0 clock 0]
-foreach pin [concat [get_ports *] [get_pins */*]] {
+# A port object gives another slew than its pin, which is what the clock network and the clock-slew check read.
+set pins {}
+foreach port [get_ports *] {
+    lappend pins [[sta::top_instance] find_pin [get_full_name $port]]
+}
+lappend pins {*}[get_pins */*]
+foreach pin $pins {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew]} continue
-    set kind [expr {[dict exists $clock_names [get_full_name $pin]] ? "clock" : "data"}]
+    set kind [expr {[dict exists $clock_pin_set $pin] ? "clock" : "data"}]
     if {$slew > [lindex [dict get $worst $kind] 0]} {
-        dict set worst $kind [list $slew [get_full_name $pin]]
+        dict set worst $kind [list $slew $pin]
     }
     if {$slew > [expr {$kind eq "clock" ? $clock_slew_limit : $data_slew_limit}]} {
         dict incr over $kind
     }
 }
-dict set result data_slew [dict get $worst data]
-dict set result clock_slew [dict get $worst clock]
-dict set result data_slew_over [dict get $over data]
-dict set result clock_slew_over [dict get $over clock]
+
+# A slew rests on a macro's view when a macro pin drives or loads the pin's net.
+foreach kind {data clock} {
+    lassign [dict get $worst $kind] slew pin
+    set estimate 0
+    set name -
+    if {$pin ne "-"} {
+        set name [get_full_name $pin]
+        set net_pins [list $pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && $net ne "NULL" && ![get_property $pin is_port]} {
+            lappend net_pins {*}[get_pins -quiet -of_objects $net]
+        }
+        foreach net_pin $net_pins {
+            if {[on_macro $net_pin]} {
+                set estimate 1
+            }
+        }
+    }
+    dict set result ${kind}_slew [list $slew $name $estimate]
+    dict set result ${kind}_slew_over [dict get $over $kind]
+}
 
 file mkdir $grade_dir
 set file [open $result_file w]
@@ -55,4 +119,5 @@ dict for {key value} $result {
     puts $file [list $key $value]
 }
 close $file
-puts "grade timing $mode $corner aging $aging: [dict get $result check] worst slack [format %.1f [dict get $result worst_slack]] ps, written to $result_file"
+puts [format "grade timing %s %s aging %s: setup %.1f ps, hold %.1f ps, written to %s" $mode $corner $aging \
+    [dict get $result setup worst_slack] [dict get $result hold worst_slack] $result_file]
