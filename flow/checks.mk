@@ -16,7 +16,7 @@ GRADE_DIR := $(BUILD)/grade
 
 .DELETE_ON_ERROR:
 .PHONY: own-checks check-vt check-clock-slew check-clock-layers grade-report xcheck xcheck-rtl xcheck-netlist \
-    scan-shift check-selftest
+    scan-shift check-selftest hold-buffers
 
 own-checks: check-vt check-clock-slew check-clock-layers grade-report xcheck-rtl xcheck-netlist scan-shift
 
@@ -113,6 +113,13 @@ scan-shift: $(CHECK_ODB) $(CHECKS)/cells/models.f scripts/scan_shift.tcl tests/s
 	vvp -n $(CHECKS)/scan/shift.vvp | tee $(CHECKS)/scan/shift.log
 	@grep -q '^SCAN PASS' $(CHECKS)/scan/shift.log
 
+# Hold buffers by the path that each serves, at FF, with the count in the 20 um next to the west edge. A report
+# for the run records, so it is not among the own checks.
+hold-buffers: $(CHECK_ODB) $(CHECK_SPEF) $(CHECK_SDC) $(CHECK_SESSION) scripts/hold_buffers.tcl
+	@mkdir -p $(CHECKS)
+	@DATABASE=$(CHECK_ODB) SPEF=$(CHECK_SPEF) MODE=func CORNER=FF \
+	    $(call check_openroad,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers.log)
+
 # Each check against inputs in tests/cases that it must pass or fail. An expected failure counts only with the
 # check's own message, so a crash is never taken for it.
 SELFTEST := $(CHECKS)/selftest
@@ -170,4 +177,5 @@ check-selftest: $(SELFTEST)/upper/clock_case.odb $(SELFTEST)/lower/clock_case.od
 	$(call expect_pass,scan_shift_good,$(CHECK_IVERILOG) -o $(SELFTEST)/scan_good.vvp -s scan_shift_tb -I $(SELFTEST)/scan tests/scan_shift/scan_shift_tb.sv tests/cases/scan_chains_good.v -f $(CHECKS)/cells/models.f && vvp -n $(SELFTEST)/scan_good.vvp,^SCAN PASS)
 	$(call expect_failure,scan_shift_enable_tied,$(CHECK_IVERILOG) -o $(SELFTEST)/scan_tied.vvp -s scan_shift_tb -I $(SELFTEST)/scan tests/scan_shift/scan_shift_tb.sv tests/cases/scan_chains_enable_tied.v -f $(CHECKS)/cells/models.f && vvp -n $(SELFTEST)/scan_tied.vvp,^SCAN FAIL)
 	$(call expect_failure,scan_trace_wrong_clock,NETLIST=tests/cases/scan_chains_good.v SCAN_DIR=$(SELFTEST)/scan_wrong NOC_CHAINS=0 $(CHECK_OPENROAD) scripts/scan_shift.tcl,^FAIL  chain 0 is clocked)
+	$(call expect_failure,hold_buffers_none,$(call CASE_SESSION,upper) CORNER=FF $(CHECK_OPENROAD) scripts/hold_buffers.tcl,^FAIL  no hold buffers)
 	@echo "check-selftest: every check passed and failed where expected"
