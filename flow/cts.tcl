@@ -84,6 +84,157 @@ foreach inst [$block getInsts] {
     }
 }
 
+# nets of a clock tree below a net, through buffers, inverters and clock gates
+proc clock_tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend nets {*}[clock_tree_nets [[$inst findITerm GCLK] getNet]]
+        } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+            lappend nets {*}[clock_tree_nets [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+
+proc place_new_buffer {name master_name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc connect_new_net {name driver loads} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    foreach load $loads {
+        [$load findITerm A] connect $net
+    }
+    return $net
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# clk_noc trunk
+# The bus stages sit in strips along the north and south edges, about 190 um apart, and clk_noc enters at the
+# middle of the north edge. The tree builder joined both strips through nets of up to 165 um with several loads,
+# whose pins saw 133 to 139 ps (runs/022). Its levels above the leaf buffers are replaced by a trunk that reaches
+# both strips through the same cells and lengths of wire. The root stands at the pin and drives a run on M7 to the
+# repeater channel in the middle of the core. There two buffers send equal runs back north and on south to a feed
+# at the middle of each strip, which drives four branch buffers along the strip, each with the leaf buffers
+# nearest to it. Every run is a net of one or two loads of at most about 100 um.
+set noc_port [$block findBTerm clk_noc]
+set noc_net [$noc_port getNet]
+set noc_leaves {}
+set noc_upper {}
+set pending [list $noc_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            error "clk_noc reaches [$inst getName] above its leaf buffers"
+        }
+        set output [[$inst findITerm Y] getNet]
+        set leaf 0
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend noc_leaves $inst
+        } else {
+            lappend noc_upper $inst
+            lappend pending $output
+        }
+    }
+}
+foreach inst $noc_upper {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set die [$block getDieArea]
+set noc_pin_x [[$noc_port getBBox] xCenter]
+set noc_strips [dict create north {} south {}]
+foreach leaf $noc_leaves {
+    dict lappend noc_strips [expr {[lindex [$leaf getLocation] 1] > [$die yCenter] ? "north" : "south"}] $leaf
+}
+set channel_south 0
+set channel_north [$die yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_row_buffer.u_odd_* [$inst getName]]} {
+        set channel_south [expr {max($channel_south, [[$inst getBBox] yMax])}]
+    }
+    if {[[$inst getMaster] isBlock] && [string match u_row_buffer.u_even_* [$inst getName]]} {
+        set channel_north [expr {min($channel_north, [[$inst getBBox] yMin])}]
+    }
+}
+set channel_y [expr {($channel_south + $channel_north) / 2}]
+
+set branch_count 4
+set strip_feeds [dict create]
+dict for {strip leaves} $noc_strips {
+    if {[llength $leaves] < $branch_count} {
+        error "the $strip strip of clk_noc has [llength $leaves] leaf buffers"
+    }
+    set leaves [lsort -integer -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $leaves]
+    set xs [lmap leaf $leaves {lindex [$leaf getLocation] 0}]
+    set strip_y [mean [lmap leaf $leaves {lindex [$leaf getLocation] 1}]]
+    set branches {}
+    for {set index 0} {$index < $branch_count} {incr index} {
+        set group [lrange $leaves [expr {$index * [llength $leaves] / $branch_count}] [expr {($index + 1) * [llength $leaves] / $branch_count - 1}]]
+        set branch [place_new_buffer clk_noc_${strip}_branch_$index BUFx12f_ASAP7_75t_L \
+            [mean [lmap leaf $group {lindex [$leaf getLocation] 0}]] $strip_y]
+        connect_new_net clk_noc_${strip}_branch_$index $branch $group
+        lappend branches $branch
+    }
+    set feed [place_new_buffer clk_noc_${strip}_feed BUFx12f_ASAP7_75t_L \
+        [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] $strip_y]
+    connect_new_net clk_noc_${strip}_feed $feed $branches
+    dict set strip_feeds $strip $feed
+}
+
+set root [place_new_buffer clk_noc_root BUFx16f_ASAP7_75t_L $noc_pin_x \
+    [lindex [[dict get $strip_feeds north] getLocation] 1]]
+[$root findITerm A] connect $noc_net
+set turns {}
+foreach strip {north south} offset {-1500 1500} {
+    set turn [place_new_buffer clk_noc_${strip}_turn BUFx16f_ASAP7_75t_L [expr {$noc_pin_x + $offset}] $channel_y]
+    connect_new_net clk_noc_${strip}_run $turn [list [dict get $strip_feeds $strip]]
+    lappend turns $turn
+}
+connect_new_net clk_noc_trunk $root $turns
+puts [format "clk_noc trunk: %d upper buffers replaced, %d leaf buffers, channel at %.2f um" \
+    [llength $noc_upper] [llength $noc_leaves] [expr {$channel_y / double($dbu)}]]
+
+# clk_core root at its pin
+# The tree builder's root stands at the middle of the core, so the port net ran 62 um from the pin and its pins
+# saw 76 ps behind the specification's BUFx4 driver. A root beside the pin keeps the port net short.
+set core_port [$block findBTerm clk_core]
+set core_loads {}
+foreach iterm [[$core_port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend core_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+set core_area [$block getCoreArea]
+insert_buffer -load_pins [get_pins $core_loads] -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name clk_core_root \
+    -location [list [ord::dbu_to_microns [expr {[$core_area xMin] + 2 * $dbu}]] [ord::dbu_to_microns [[$core_port getBBox] yCenter]]]
+
 # Each SRAM clock pin is driven by a buffer of its own beside the pin, fed from the nearest net of the tree that
 # clocks the clock gates. The SRAMs are then clocked about 100 ps ahead of the registers behind the gates, which
 # gives their inputs the hold margin that the macros ask for and their read paths more time, at the cost of
@@ -193,7 +344,63 @@ foreach inst [$block getInsts] {
             -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] -buffer_name clock_gate_feed
     }
 }
+
+# The row input registers are to be clocked ahead of the others (below), and the balance can only delay a
+# group. Their gate is therefore fed from the root beside the pin, next to them on the west edge. Fed from the
+# tree, they stood only 24 ps ahead of the target (runs/022) and 14 ps once the root moved to the pin (runs/025).
+foreach iterm [[$core_port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set core_root [$iterm getInst]
+    }
+}
+set input_gate_feed [[[[$block findInst u_ingress.u_input_gate.u_cell] findITerm CLK] getNet] getFirstOutput]
+[[$input_gate_feed getInst] findITerm A] disconnect
+[[$input_gate_feed getInst] findITerm A] connect [[$core_root findITerm Y] getNet]
 estimate_parasitics -placement
+
+# clock drivers sized for their loads
+# Each buffer of the trees whose loads see more than 50 ps in this estimate moves up one size, so that the
+# routed pins stay within the specification's 70 ps. The SRAM clock pins (25 fF) had 85 to 88 ps behind BUFx4.
+set clock_sizes {BUFx2 BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+set sizing_target 50.0
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+        }
+    }
+    return $worst
+}
+set clock_nets {}
+foreach port {clk_core clk_noc} {
+    lappend clock_nets {*}[clock_tree_nets [[$block findBTerm $port] getNet]]
+}
+set resized 0
+for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach net $clock_nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [worst_load_slew $net] <= $sizing_target} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size suffix]} {
+            continue
+        }
+        set index [lsearch $clock_sizes $size]
+        if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
+            replace_cell [$inst getName] [lindex $clock_sizes [expr {$index + 1}]]_$suffix
+            incr resized
+            set changed 1
+        }
+    }
+    if {!$changed} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "clock drivers resized: $resized"
 
 set clock_net [[$block findBTerm clk_core] getNet]
 set target 0.0
@@ -239,6 +446,27 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
 }
 puts [format "clock balance: target %.1f ps, %d delay buffers" $target $delay_buffers]
+
+# The two clk_noc strips are matched by construction. What is left of their difference is taken out ahead of
+# the earlier strip's feed.
+for {set round 0} {$round < 4} {incr round} {
+    set north_input [[dict get $strip_feeds north] findITerm A]
+    set south_input [[dict get $strip_feeds south] findITerm A]
+    set north_arrival [mean_arrival [tree_sinks [[[dict get $strip_feeds north] findITerm Y] getNet]]]
+    set south_arrival [mean_arrival [tree_sinks [[[dict get $strip_feeds south] findITerm Y] getNet]]]
+    puts [format "clk_noc strips: north %.1f ps, south %.1f ps" $north_arrival $south_arrival]
+    set early [expr {abs($north_arrival - $south_arrival)}]
+    if {$early <= $tolerance} {
+        break
+    }
+    set input [expr {$north_arrival < $south_arrival ? $north_input : $south_input}]
+    set box [[$input getInst] getBBox]
+    for {set index 0} {$index < max(1, int($early / $delay_step))} {incr index} {
+        insert_buffer -load_pins [get_pins [pin_name $input]] -buffer_cell BUFx2_ASAP7_75t_L \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] -buffer_name clock_delay
+    }
+    estimate_parasitics -placement
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -270,25 +498,35 @@ check_placement -verbose
 
 # Every net of the trees above the registers is marked as a clock, the nets behind the gates too, which keep
 # the signal type of the synthesized gate output. The global router takes its clock layers from that type.
-proc mark_clock_nets {net} {
-    $net setSigType CLOCK
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            mark_clock_nets [[$inst findITerm GCLK] getNet]
-        } elseif {[string match BUF* $master] || [string match INV* $master]} {
-            mark_clock_nets [[$inst findITerm Y] getNet]
+foreach port {clk_core clk_noc} {
+    foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
+        $net setSigType CLOCK
+    }
+}
+estimate_parasitics -placement
+
+# clock pin slew against the specification's 70 ps, on this estimate
+set clock_slew_limit 70.0
+set clock_pins_over 0
+set worst_clock_slew 0.0
+set worst_clock_pin ""
+foreach port {clk_core clk_noc} {
+    foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
+        foreach iterm [$net getITerms] {
+            set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+            if {$slew > $worst_clock_slew} {
+                set worst_clock_slew $slew
+                set worst_clock_pin [pin_name $iterm]
+            }
+            if {$slew > $clock_slew_limit} {
+                incr clock_pins_over
+            }
         }
     }
 }
-foreach port {clk_core clk_noc} {
-    mark_clock_nets [[$block findBTerm $port] getNet]
-}
-estimate_parasitics -placement
+set clock_slew_line [format "clock pin slew (placement estimate): worst %.1f ps at %s, %d pins over %.0f ps" \
+    $worst_clock_slew $worst_clock_pin $clock_pins_over $clock_slew_limit]
+puts $clock_slew_line
 
 # reports in the functional mode
 report_clock_skew -setup > $stage_dir/clock.rpt
@@ -298,6 +536,9 @@ report_worst_slack -max > $stage_dir/summary.rpt
 report_worst_slack -min >> $stage_dir/summary.rpt
 report_tns >> $stage_dir/summary.rpt
 report_design_area >> $stage_dir/summary.rpt
+set summary [open $stage_dir/summary.rpt a]
+puts $summary $clock_slew_line
+close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_dir/summary.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $stage_dir/paths.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $stage_dir/paths.rpt

@@ -2,27 +2,10 @@ source flow/setup.tcl
 set stage_dir $build_dir/eco
 file mkdir $stage_dir
 set_thread_count $thread_count
-read_db $build_dir/route/$design.odb
-read_libraries {SS FF}
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_wire_parasitics
-set_dont_use [concat $dont_use $repair_dont_use]
-set_propagated_clock [all_clocks]
+open_repair_session $build_dir/route/$design.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M6-M7
-set_wire_rc -clock -layers {M6 M7}
-source flow/route_layers.tcl
-
-# Parasitics of the routed wires, one extraction for both corners as the kit has one set of rules. It runs in
-# a session of its own, because OpenRCX rewrites the wires that it reads: after it, the router found 709,403
-# violations at 30% of its first pass on an unchanged database (runs/019).
-set ::env(DATABASE) $build_dir/route/$design.odb
-set ::env(SPEF_OUT) $stage_dir/routed.spef
-exec openroad -no_init -threads $thread_count -exit scripts/extract_parasitics.tcl > $stage_dir/extract.log 2>@1
-read_spef -corner ss $stage_dir/routed.spef
-read_spef -corner ff $stage_dir/routed.spef
+read_routed_parasitics $build_dir/route/$design.odb $stage_dir/routed.spef $stage_dir/extract.log
 set report [open $stage_dir/summary.rpt w]
 puts $report "routed, before the repairs"
 close $report
@@ -110,22 +93,12 @@ foreach group $split_groups {
     [[$buffer findITerm Y] getNet] setSigType CLOCK
 }
 
-# The bus nets are free for this repair only. Each has its repeater, and in the first ECO of the new power
-# grid two of them were still over the slew limit (152 ps and 143 ps at SS, runs/020).
-set bus_nets {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        lappend bus_nets $net
-    }
-}
+# The bus nets stay as placed. A repair buffer on a run between the stages finds a site only in the repeater
+# channel or the strips, far from mid-span, and one such buffer left its run at 151 ps (runs/022).
 set test_inputs [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_inputs
 repair_design -slew_margin 10
 set_case_analysis 0 $test_inputs
-foreach net $bus_nets {
-    $net setDoNotTouch 1
-}
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # hold buffers as in the clock stage
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
@@ -175,7 +148,8 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Every wire is taken out and the router lays the block again on the guides, the touched nets' guides new.
+# Every wire is taken out and the router lays the block again on the guides of a new global route of the whole
+# block, since the incremental route gives the nets that it routes again the signal layers, clock nets too.
 # Routed again only where the repairs touched it, the block stopped twice with DRT-1231 on scan enable pins
 # that the repairs had not changed and ended with 44 violations (runs/019). The margins above cover the
 # change of route.
@@ -198,38 +172,10 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $touched nets touched, every net routed again"
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
+global_route -end_incremental
+global_route_with_clock_layers $stage_dir/congestion.rpt
 
-# The router can stop on a pin that it finds without an access point (DRT-1231), also on a net that the
-# repairs left alone. That net's wires are taken off as well and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 5 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt == 4 || $pins eq ""} {
-        error $message
-    }
-    foreach {match pin_name} $pins {
-        set iterm [$block findITerm $pin_name]
-        if {$iterm eq "NULL"} {
-            error "$message: no pin $pin_name"
-        }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: wires of [$net getName] taken off for $pin_name"
-    }
-}
-
-filler_placement [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat $cell _ASAP7_75t_L}]
-global_connect
-check_placement -verbose
-set violations [expr {[file exists $stage_dir/drc.rpt] ? [regexp -all -line {^violation type:} [exec cat $stage_dir/drc.rpt]] : 0}]
-puts "router violations: $violations"
+route_repaired $stage_dir 4
+fill_and_count $stage_dir
 
 write_db $stage_dir/$design.odb

@@ -156,12 +156,14 @@ foreach row_object [$block getRows] {
     }
 }
 set channel_rows [lsort -integer -index 0 $channel_rows]
-set repeater_rows 5
+# BUFx10 fits the 0.768 um that six rows leave each bit. At BUFx6f in five rows the routed runs behind the
+# repeaters reached 108 ps at SS, against 97 ps for BUFx10 in a what-if on the same wires (runs/025).
+set repeater_rows 6
 if {[llength $channel_rows] < $repeater_rows} {
     error "the repeater channel has [llength $channel_rows] rows, fewer than $repeater_rows"
 }
 set channel_rows [lrange $channel_rows [expr {([llength $channel_rows] - $repeater_rows) / 2}] end]
-set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set repeater_master [[ord::get_db] findMaster BUFx10_ASAP7_75t_L]
 set placements {}
 foreach net $bus_nets {
     if {![regexp {\[([0-9]+)\]$} [string map {\\ {}} [$net getName]] -> bit]} {

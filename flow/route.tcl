@@ -32,18 +32,20 @@ set test_inputs [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_inputs
 repair_design -slew_margin 25
 set_case_analysis 0 $test_inputs
-global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt -allow_congestion
+
+# Each repair is routed by a new global route of the whole block. The incremental global route gives the nets
+# that it routes again the signal layers, and took clock nets above the leaves to M5 (clknet_1_1_0_clk_noc: its
+# 95 um run on M7 in the first route, on M5 after one incremental round).
+global_route -congestion_report_file $stage_dir/congestion_repair_design.rpt -congestion_iterations 20 -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_timing.rpt -allow_congestion
+global_route_with_clock_layers $stage_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max >> $stage_dir/global_route.rpt
 report_worst_slack -min >> $stage_dir/global_route.rpt
@@ -60,23 +62,6 @@ check_antennas -report_file $stage_dir/antenna.rpt
 # detailed route
 detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -drc_report_iter_step 5 -verbose 1
 
-# Filler and decap cells close every row, which the n-well ties need. They carry no signal metal.
-set flavour [string range $vt_primary 0 end-2]
-filler_placement [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat $cell _ASAP7_75t_ $flavour}]
-global_connect
-check_placement -verbose
-
-# router violations left
-set violations 0
-if {[file exists $stage_dir/drc.rpt]} {
-    set drc_file [open $stage_dir/drc.rpt]
-    foreach line [split [read $drc_file] \n] {
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        }
-    }
-    close $drc_file
-}
-puts "router violations: $violations"
+fill_and_count $stage_dir
 
 write_db $stage_dir/$design.odb

@@ -104,3 +104,122 @@ proc set_wire_parasitics {} {
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
     set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 }
+
+# A routed database opened for repairs: both corners, the functional constraints and the flow's routing layers.
+# OpenROAD only.
+proc open_repair_session {database} {
+    global sdc_func dont_use repair_dont_use signal_layer_min signal_layer_max
+    read_db $database
+    read_libraries {SS FF}
+    set ::clock_tree_built 1
+    read_sdc $sdc_func
+    set_wire_parasitics
+    set_dont_use [concat $dont_use $repair_dont_use]
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M6-M7
+    set_wire_rc -clock -layers {M6 M7}
+    uplevel #0 source flow/route_layers.tcl
+}
+
+# Parasitics of a routed database, one extraction for both corners as the kit has one set of rules. It runs in
+# a session of its own, because OpenRCX rewrites the wires that it reads: after it, the router found 709,403
+# violations at 30% of its first pass on an unchanged database (runs/019). OpenROAD only.
+proc read_routed_parasitics {database spef_file log_file} {
+    global thread_count
+    set ::env(DATABASE) $database
+    set ::env(SPEF_OUT) $spef_file
+    exec openroad -no_init -threads $thread_count -exit scripts/extract_parasitics.tcl > $log_file 2>@1
+    read_spef -corner ss $spef_file
+    read_spef -corner ff $spef_file
+}
+
+# Detailed route of a repaired block. The router can stop on a pin that it finds without an access point
+# (DRT-1231), also on a net that the repairs left alone (runs/019). That net's wires are taken off as well and
+# the route is run again. OpenROAD only.
+proc route_repaired {stage_dir attempts} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $stage_dir/drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$attempt == $attempts || $pins eq ""} {
+            error $message
+        }
+        foreach {match pin_name} $pins {
+            set iterm [[ord::get_db_block] findITerm $pin_name]
+            if {$iterm eq "NULL"} {
+                error "$message: no pin $pin_name"
+            }
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "wires of [$net getName] taken off for $pin_name"
+        }
+    }
+}
+
+# Filler and decap cells close every row, which the n-well ties need, and the router's violations are counted.
+# They carry no signal metal. OpenROAD only.
+proc fill_and_count {stage_dir} {
+    global vt_primary
+    set flavour [string range $vt_primary 0 end-2]
+    filler_placement [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat $cell _ASAP7_75t_ $flavour}]
+    global_connect
+    check_placement -verbose
+    set violations 0
+    if {[file exists $stage_dir/drc.rpt]} {
+        set violations [regexp -all -line {^violation type:} [exec cat $stage_dir/drc.rpt]]
+    }
+    puts "router violations: $violations"
+    return $violations
+}
+
+# Global route of the whole block in which the clock nets above the leaves stay on the clock layers. The passes
+# that remove overflow route the nets that they take up again on any layer, and left about 1,500 um of these
+# nets on M2 to M5; a route without them had none (runs/025). Those nets keep the guides of such a first route.
+# OpenROAD only.
+proc global_route_with_clock_layers {congestion_report} {
+    set block [ord::get_db_block]
+    global_route -congestion_iterations 0 -allow_congestion
+    set tree_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set above_leaves 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set above_leaves 0
+                break
+            }
+        }
+        if {!$above_leaves} {
+            continue
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        lappend tree_nets [list $net $guides]
+    }
+    global_route -congestion_report_file $congestion_report -congestion_iterations 20 -allow_congestion
+    foreach item $tree_nets {
+        lassign $item net guides
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
+            set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $copy setIsJumper $jumper
+            $copy setIsConnectedToTerm $connected
+        }
+    }
+    puts "global route: [llength $tree_nets] clock nets above the leaves keep the guides of the route without overflow passes"
+}
