@@ -142,7 +142,9 @@ The clocks are asynchronous to each other. In the scan shift mode both run at 10
 
 Registers that share an enable are clocked through ``rp_clock_gate``, an integrated clock gate with a test enable. Each flop splitter has its own gate, opened by a load of that node, and the stage registers of each region are gated by the region's copy of the hold. The synchronized reset is ORed into every gate's enable, so a reset clears the stages even while the hold has closed their gates.
 
-clk_core enters at the middle of the west edge. Its tree above the leaf buffers is routed on M6 and M7 only, and the leaf nets use the lower layers. The 65 clock gates are ICGx4 cells in the layout (the RTL names ICGx1, which the flow upsizes), each fed by a buffer of its own, so that the net above every gate counts as a tree net for the router. The tree builder balances the gates' subtrees only coarsely, so the clock stage then brings the mean arrival of each gate's registers, and of each leaf net of the free tree, to the latest large group's mean by buffers ahead of the gate. The row input registers are brought 45 ps ahead of that target, inside the 50 ps port skew limit, since their inputs may change at the mean clock arrival and any latency past it is paid in hold buffers at the west edge. Scan chains follow the gates (all registers of one gate in a row), so that most shift paths share the clock path down to their gate. The SRAM clock pins are hung on the register tree after the tree is built, at points chosen by the setup room of their input paths, which cuts the hold buffers at about 1,500 SRAM input pins. clk_noc enters at the middle of the north edge and serves only the two bus strips.
+clk_core enters at the middle of the west edge. Its tree above the leaf buffers is routed on M6 and M7 only, and the leaf nets use the lower layers. The 65 clock gates are ICGx4 cells in the layout (the RTL names ICGx1, which the flow upsizes), each fed by a buffer of its own, so that the net above every gate counts as a tree net for the router. The tree builder balances the gates' subtrees only coarsely, so the clock stage then brings the mean arrival of each gate's registers, and of each leaf net of the free tree, to the latest large group's mean by buffers ahead of the gate. The row input registers are brought 45 ps ahead of that target, inside the 50 ps port skew limit, since their inputs may change at the mean clock arrival and any latency past it is paid in hold buffers at the west edge. Scan chains follow the gates (all registers of one gate in a row), so that most shift paths share the clock path down to their gate. The SRAM clock pins are hung on the register tree after the tree is built, at points chosen by the setup room of their input paths, which cuts the hold buffers at about 1,500 SRAM input pins. Both clocks enter on a clock layer, clk_core on M6 and clk_noc on M7, and each drives a root buffer (BUFx16f) beside its pin, so that the port net is a few microns long. The row input registers' gate is fed from the clk_core root itself, so that the balance can delay it to 45 ps ahead of the target rather than leave it wherever the tree puts it. Each buffer of both trees is sized for its loads before the balance, one step at a time until its loads see at most 50 ps in the placement estimate, which gives the routed pins room under the 70 ps limit. The SRAM clock buffers end as BUFx8, against BUFx4 before, whose outputs into the macros' 25 fF clock pins read 85 to 88 ps. The clock stage reports its worst clock pin slew at SS.
+
+clk_noc enters at the middle of the north edge and serves only the two bus strips, 190 um apart. Its tree above the leaf buffers is designed from the floorplan and replaces the tree builder's levels. The root drives a run on M7 down to the repeater channel in the middle of the core, where two buffers send equal runs back north and on south to a feed at the middle of each strip. Each feed drives four branch buffers along its strip, and each branch the leaf buffers nearest to it. Every net of this trunk has one or two loads and at most about 100 um of wire, and both strips are reached through the same cells and the same lengths of wire, so they are matched by construction. In the clock stage's estimate the strips' mean arrivals are 0.6 ps apart. A remaining difference over 8 ps would be taken out by delay buffers ahead of the earlier strip's feed.
 
 Resets
 ------
@@ -235,7 +237,7 @@ The tree, its three SRAMs and the first bus stage lie north of the block. The bu
 Pins
 ~~~~
 
-The positions are those of the final database of runs/022. The integration notes, section Pins, give them by interface.
+The positions are those that the floorplan stage sets; the clock pins moved to the clock layers after runs/022. The integration notes, section Pins, give them by interface.
 
 .. list-table::
    :header-rows: 1
@@ -249,9 +251,13 @@ The positions are those of the final database of runs/022. The integration notes
      - M6
      - y 69.6 to 135.4 um
    * - west
-     - ``clk_core``, ``rst_core_n``
+     - ``clk_core``
+     - M6
+     - y 102.3 um, between row bits 255 and 256
+   * - west
+     - ``rst_core_n``
      - M4
-     - y 102.3 and 103.3 um
+     - y 103.3 um
    * - west
      - 26 scan pins, at the south end
      - M4
@@ -269,9 +275,13 @@ The positions are those of the final database of runs/022. The integration notes
      - M7
      - x 27.0 to 100.6 um
    * - north
-     - ``clk_noc``, ``rst_noc_n``
+     - ``clk_noc``
+     - M7
+     - x 63.8 um, between bus bits 287 and 288
+   * - north
+     - ``rst_noc_n``
      - M5
-     - x 63.9 and 64.9 um
+     - x 64.9 um
    * - south
      - 576 bus outputs
      - M7
@@ -282,7 +292,7 @@ Row and write pins are ordered by bit along the middle band of the west and east
 Crossing bus
 ~~~~~~~~~~~~
 
-The bus runs down the middle of the core on M7, across the row path on M4 and M6 at right angles. Its 576 pins stand on every other M7 track (128 nm), so the band is about 74 um wide and keeps room for the M7 supply straps and the global router's reserve. At one track a bit (a band of 37 um) the router moved about 90 bits to M5. An unbuffered M5 wire of 187 um has about 60 ps of Elmore delay and 132 ps of slew, over the 120 ps limit, and the global router lays a long run on the lowest vertical layer with room, which over the macros is M5. Each bit therefore has a BUFx6f repeater at mid-span, in a channel of standard-cell rows between the row buffer's upper and lower halves (6.24 um between the macros, seven or eight rows inside their halos). The repeaters stand under their pins in the middle five rows of the channel, bit i in row i mod 5, so that each half of a bit is a straight run of about 98 um (about 40 ps of slew on M5). The two register stages sit in strips of 11 rows near the north and south edges, bit i under its pin. Apart from the repeater channel, no cells are placed where the bus crosses the row buffer. The M7 straps cross the band at their normal pitch and take about 15% of its tracks.
+The bus runs down the middle of the core on M7, across the row path on M4 and M6 at right angles. Its 576 pins stand on every other M7 track (128 nm), so the band is about 74 um wide and keeps room for the M7 supply straps and the global router's reserve. At one track a bit (a band of 37 um) the router moved about 90 bits to M5. An unbuffered M5 wire of 187 um has about 60 ps of Elmore delay and 132 ps of slew, over the 120 ps limit, and the global router lays a long run on the lowest vertical layer with room, which over the macros is M5. Each bit therefore has a BUFx10 repeater at mid-span, in a channel of standard-cell rows between the row buffer's upper and lower halves (6.24 um between the macros, eight rows inside their halos). The repeaters stand under their pins in six rows of the channel, bit i in row i mod 6, which leaves each repeater 0.768 um and keeps the channel's outer rows for the clk_noc trunk and repair buffers. Each half of a bit is then a run of about 98 um. Routed with its neighbours on adjacent tracks of the band, such a run reads about 100 ps of slew at SS, most of it from the wire and its coupling, so the global router is kept off M5 over the row buffer: M5 there gives 90% of its capacity to the straps, and the bus runs on M7, whose resistance per micron is two thirds of M5's. The bus nets are left out of every later repair, because a repair buffer finds a site only in the channel or the strips, far from mid-span. The two register stages sit in strips of 11 rows near the north and south edges, bit i under its pin. Apart from the repeater channel, no cells are placed where the bus crosses the row buffer. The M7 straps cross the band at their normal pitch and take about 15% of its tracks.
 
 Macro halos and channels leave every standard-cell row either abutting nothing or wide enough for a tap cell within 30 um of every cell.
 
