@@ -30,13 +30,17 @@ Views
      - ``range_partitioner.v``
      - the final netlist with the stitched scan chains and every buffer of the layout
    * - parasitics
-     - ``range_partitioner_SS.spef``, ``range_partitioner_TT.spef``, ``range_partitioner_FF.spef``
-     - one SPEF for each corner, extracted from the final layout
+     - ``range_partitioner.spef``
+     - one SPEF, extracted from the final layout, for every corner
    * - constraints
      - ``range_partitioner_func.sdc``, ``range_partitioner_shift.sdc``
      - each mode as the sign-off reads it, written out flat
 
-The SS model is written with the grade set-up in force. It carries the 5% on-chip variation on cells and nets, the 4% aging derate on every cell and the 10% derate of the SRAMs' typical-only views. The TT and FF models carry the on-chip variation and the SRAM derate without aging. The netlist and the SPEF files are written as the layout stands, and the SDC files with plain numbers. The port delays, which the committed constraints place against the mean clock arrival at the registers, are written as numbers against the clock, so the SDC files read in any timer without the project's scripts. The kit has one set of extraction rules, so the three SPEF files hold the same resistances and capacitances.
+The SS model carries the grade set-up: the 5% on-chip variation on cells and nets, the 4% aging derate on every cell and the 10% derate of the SRAMs' typical-only views. The TT and FF models carry the on-chip variation and the SRAM derate without the aging. OpenROAD's ``write_timing_model`` sets the SDC's derates aside while it builds a model, so the flow times every arc of the written model again on the flat block, with the derates and without, and shifts the arc's delay or constraint tables by the difference. Every setup, hold, clock-to-output and clock insertion arc is shifted, and the view build fails on an arc that it cannot time. The shift is exact at an ideal input slew and a 5 fF load. At other loads the change of delay with load is taken without the derates, which at SS makes that change up to about 9% smaller than on the flat block. Transition tables carry no derate, as in the flat timing. The SS model agrees with the flat block within 1.1 ps at the ports compared in runs/023.
+
+Each output has one clock-to-output arc in each direction, the latest. A hold check on the model at the receiving register therefore takes the latest output change for the earliest, which is optimistic by 51 to 303 ps at the outputs compared in runs/023 (303 ps at ``s_page_ready``). Hold at the receiving registers must not be closed on the model. The block met hold with a minimum output delay of 0 against the mean clock arrival at its registers, so every output changes at least 10 ps (the hold uncertainty) after that arrival, and the receiving side can be checked against that bound or with the netlist and the SPEF.
+
+The netlist and the SPEF are written as the layout stands, and the SDC files with plain numbers. The port delays, which the committed constraints place against the mean clock arrival at the registers, are written as numbers against the clock, so the SDC files read in any timer without the project's scripts. The kit has one set of extraction rules, so the one SPEF serves every corner.
 
 Pins
 ----
@@ -288,7 +292,7 @@ Grade set-up
 
 The block was closed at SS, 0.63 V, 100 C with the grade set-up of the specification: 5% on-chip variation early and late on cells and nets, a late aging derate of 1.04 on every cell (1.092 together), 10% early and late on the SRAM arcs with the aging on top (1.144 late), 120 ps maximum transition on data and 70 ps on clock pins. Hold was closed at SS, TT and FF with the same set-up.
 
-The timing models carry these derates inside their arcs. The integrating level must not derate the block's model again, and it must add the derates of its own cells and nets, its clock uncertainty, its drivers and loads on the block's pins, and the wires between the block and its neighbours. At TT and FF the models leave out the aging, so a chip that closes hold with aging at those corners must add it to its own paths.
+The timing models carry these derates inside their arcs, the SS model with the aging and the TT and FF models without it. The integrating level must not derate the block's models again, and it must add the derates of its own cells and nets, its clock uncertainty, its drivers and loads on the block's pins, and the wires between the block and its neighbours. The block's own hold closure at TT and FF included the aging, but the TT and FF models leave it out. Their hold constraints are therefore smaller than the block's own closure by the aging on the capture clock, and a chip that closes hold with aging at those corners must add that margin at the block's inputs.
 
 Estimates
 ---------

@@ -34,4 +34,19 @@ rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 set_propagated_clock [all_clocks]
 read_spef $parasitics
-write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+
+# The model is written without the derates and then shifted arc by arc to the derated flat times. VIEW=derate
+# shifts a model that is already written, for the self-test.
+source scripts/derate_timing_model.tcl
+set derate_dir $build_dir/model_derates
+file mkdir $derate_dir
+set underated_model [expr {[info exists ::env(UNDERATED_MODEL)] ? $::env(UNDERATED_MODEL) : "$derate_dir/${design}_$corner.lib"}]
+set derated_model [expr {[info exists ::env(DERATED_MODEL)] ? $::env(DERATED_MODEL) : "$views_dir/${design}_$corner.lib"}]
+if {$view eq "model"} {
+    write_timing_model -library_name ${design}_$corner $underated_model
+}
+if {[catch {derate_timing_model $underated_model $derated_model $derate_dir/[file rootname [file tail $derated_model]]_shifts.txt} message]} {
+    file delete $derated_model
+    puts "FAIL  $message"
+    exit 1
+}

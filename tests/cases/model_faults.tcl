@@ -1,4 +1,5 @@
-lassign $argv model_file output_file
+lassign $argv model_file underated_file output_dir
+file mkdir $output_dir
 set file [open $model_file]
 set text [read $file]
 close $file
@@ -15,6 +16,29 @@ foreach line [split $text \n] {
     }
     lappend shifted $line
 }
-set file [open $output_file w]
+set file [open $output_dir/setup_late.lib w]
 puts -nonewline $file [join $shifted \n]
+close $file
+
+# a hold arc from m_desc_ready to clk_noc, which no path of the block has, so the derating session cannot
+# measure it
+set file [open $underated_file]
+set text [read $file]
+close $file
+set arc {      timing() {
+        related_pin : "clk_noc";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("20.00000");
+        }
+      }
+}
+set anchor "    pin(\"m_desc_ready\") \{\n      direction : input;\n      capacitance : "
+set start [string first $anchor $text]
+if {$start < 0} {
+    error "no m_desc_ready pin in $underated_file"
+}
+set start [expr {[string first \n $text [expr {$start + [string length $anchor]}]] + 1}]
+set file [open $output_dir/hold_unmeasurable.lib w]
+puts -nonewline $file [string range $text 0 [expr {$start - 1}]]$arc[string range $text $start end]
 close $file
