@@ -4,7 +4,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_DATABASE := $(BUILD)/final/$(DESIGN).odb
-VIEW_SESSION := flow/views.tcl flow/setup.tcl scripts/timing_session.tcl scripts/derate_timing_model.tcl
+VIEW_SESSION := flow/views.tcl flow/setup.tcl scripts/timing_session.tcl scripts/model_session.tcl scripts/derate_timing_model.tcl
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).lef \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)

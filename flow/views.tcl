@@ -21,19 +21,8 @@ if {$view eq "sdc"} {
 }
 
 # One corner a session: with several loaded, the fast view took the slow clock-to-output.
-read_db $database
-read_libraries $corner
-set ::clock_tree_built 1
-
-# The timing model is read without the SDC's driving cells: write_timing_model counts an input's driving cell
-# into each of its arcs, and the integrating level sets its own drivers.
-rename set_driving_cell set_driving_cell_of_sdc
-proc set_driving_cell {args} {}
-read_sdc $sdc_func
-rename set_driving_cell {}
-rename set_driving_cell_of_sdc set_driving_cell
-set_propagated_clock [all_clocks]
-read_spef $parasitics
+source scripts/model_session.tcl
+open_model_session $database $corner $parasitics
 
 # The model is written without the derates and then shifted arc by arc to the derated flat times. VIEW=derate
 # shifts a model that is already written, for the self-test.

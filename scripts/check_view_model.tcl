@@ -55,16 +55,8 @@ proc port_times {port direction clock} {
 # flat: the routed block as the model was written, without the SDC's driving cells
 if {$side eq "flat"} {
     source scripts/timing_session.tcl
-    read_db $database
-    read_libraries $corner
-    set ::clock_tree_built 1
-    rename set_driving_cell set_driving_cell_of_sdc
-    proc set_driving_cell {args} {}
-    read_sdc $sdc_func
-    rename set_driving_cell {}
-    rename set_driving_cell_of_sdc set_driving_cell
-    set_propagated_clock [all_clocks]
-    read_spef $parasitics
+    source scripts/model_session.tcl
+    open_model_session $database $corner $parasitics
 
     # GRADE_DERATE=0 times the block as write_timing_model sees it, which sets every derate aside.
     if {[info exists ::env(GRADE_DERATE)] && !$::env(GRADE_DERATE)} {
