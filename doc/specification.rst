@@ -299,7 +299,7 @@ Macro halos and channels leave every standard-cell row either abutting nothing o
 Power grid
 ----------
 
-The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to a mesh on M8 and M9, which carries the block's supply pins. The M5 straps cross the macros' M4 supply rails. The static drop must stay within 2% of the supply on each rail. At the typical corner's 0.70 V that is 14 mV on VDD and 14 mV on VSS. Each 64x256 macro is taken at 3 mW and each 128x64 macro at 1.5 mW, 19.5 mW in all, on top of the standard cells' power from the workload run. The grid is fed at points that model the chip's bumps, not along every top strap. The bumps stand at a 40 um pitch in a checkerboard of VDD and VSS, centred on the die (three columns at x = 23.9, 63.9 and 103.9 um, five rows from y = 22.3 to 182.3 um), so that bumps of one rail are 57 um apart on the diagonal. Each bump is a 16 um pad, and the grid is fed along the M9 straps of its net where they pass under the pad, at points 2.5 um apart (seven on each strap), because a single point on a strap would add a spreading resistance that the pad does not have. The M9 and M8 straps are 1.6 um wide on a 4.0 um pitch for each net, so that three or four straps of a net pass under each pad.
+The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to a mesh on M8 and M9, which carries the block's supply pins. The M5 straps cross the macros' M4 supply rails. The static drop must stay within 2% of the supply on each rail. At the typical corner's 0.70 V that is 14 mV on VDD and 14 mV on VSS. The grid was planned with each 64x256 macro at 3 mW and each 128x64 macro at 1.5 mW, 19.5 mW in all, on top of the standard cells' power from the workload run. The sign-off analysis takes the macros' power from their typical Liberty views instead, 51.2 mW in all in runs/022, so the drop that it reports is the more pessimistic of the two, and an estimate. The grid is fed at points that model the chip's bumps, not along every top strap. The bumps stand at a 40 um pitch in a checkerboard of VDD and VSS, centred on the die (three columns at x = 23.9, 63.9 and 103.9 um, five rows from y = 22.3 to 182.3 um), so that bumps of one rail are 57 um apart on the diagonal. Each bump is a 16 um pad, and the grid is fed along the M9 straps of its net where they pass under the pad, at points 2.5 um apart (seven on each strap), because a single point on a strap would add a spreading resistance that the pad does not have. The M9 and M8 straps are 1.6 um wide on a 4.0 um pitch for each net, so that three or four straps of a net pass under each pad.
 
 The level and state macros stand 0.96 um from the row buffer. Where they abutted, wires to the pins at the edge of one broke the M4 spacing to the next.
 
