@@ -342,28 +342,48 @@ Vt and cells
 
 Cells are mapped to LVT first, and RVT is allowed. SLVT is limited to 28% of the cells and is used by timing repair only where LVT is too slow.
 
-The first synthesized netlist gives the cell count, and the estimates are corrected from it.
+The plan estimated about 20,000 synthesized cells and 30,000 to 35,000 placed. The synthesis of the frozen RTL replaces that estimate (``make synth``, cells by unit with the macros, before tie cells and buffering). The ingress, the egress and the tree flop levels came out larger than planned, mostly in the key extraction and the selection logic.
 
-.. list-table:: plan estimate
+.. list-table:: synthesis of the frozen RTL
    :header-rows: 1
 
    * - unit
      - cells
-   * - crossing bus (1,152 flops, reset gating)
-     - 2,400
-   * - ingress and key extraction
-     - 1,500
-   * - tree flop levels (1,984 flops, 31 compares, selection)
-     - 9,500
-   * - memory levels
-     - 900
-   * - row buffer control and bank selection
-     - 800
-   * - buffer manager
-     - 2,500
-   * - egress and skid (1,659 flops, selection)
-     - 2,700
-   * - synthesized
-     - about 20,000
-   * - placed, with tree, hold and repair buffers
-     - 30,000 to 35,000
+     - flops
+     - area (um2)
+   * - ``u_noc_stage1``, ``u_noc_stage2``
+     - 2,368 each
+     - 576 each
+     - 284.8 each
+   * - ``u_ingress``
+     - 5,941
+     - 599
+     - 718.9
+   * - ``u_tree_flops``
+     - 9,806
+     - 2,092
+     - 1,329.3
+   * - ``u_level5`` to ``u_level7``, with their SRAMs
+     - 458 to 469
+     - 82 to 84
+     - 403.6 to 405.0
+   * - ``u_row_buffer``, with its four SRAMs
+     - 1,247
+     - 15
+     - 6,190.5
+   * - ``u_buffer_manager``, with its two register files
+     - 2,680
+     - 581
+     - 904.5
+   * - ``u_egress``
+     - 6,946
+     - 2,121
+     - 1,033.7
+   * - ``u_pipeline_control`` and the two reset synchronizers
+     - 29
+     - 8
+     - 4.3
+   * - total
+     - 32,778
+     - 6,816
+     - 11,964.0
