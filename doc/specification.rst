@@ -342,7 +342,7 @@ Vt and cells
 
 Cells are mapped to LVT first, and RVT is allowed. SLVT is limited to 28% of the cells and is used by timing repair only where LVT is too slow.
 
-The plan estimated about 20,000 synthesized cells and 30,000 to 35,000 placed. The synthesis of the frozen RTL replaces that estimate (``make synth``, cells by unit with the macros, before tie cells and buffering). The ingress, the egress and the tree flop levels came out larger than planned, mostly in the key extraction and the selection logic.
+The plan estimated about 20,000 synthesized cells and 30,000 to 35,000 placed. The synthesis of the frozen RTL replaces that estimate (``make synth``, cells by unit with the macros, before tie cells and buffering). The ingress (5,941 against 1,500) and the egress (6,946 against 2,700) came out at more than twice their estimates, the tree flop levels close to theirs (9,806 against 9,500).
 
 .. list-table:: synthesis of the frozen RTL
    :header-rows: 1
