@@ -496,6 +496,16 @@ set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 check_placement -verbose
 
+# The clk_noc trunk keeps its places and sizes from here on. Its turn buffers stand in the repeater channel's
+# free rows, which the route stage's repair buffers fill, and legalization failed on them there (DPL-0036,
+# runs/026).
+foreach inst [$block getInsts] {
+    if {[string match clk_noc_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
+}
+
 # Every net of the trees above the registers is marked as a clock, the nets behind the gates too, which keep
 # the signal type of the synthesized gate output. The global router takes its clock layers from that type.
 foreach port {clk_core clk_noc} {
