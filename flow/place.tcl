@@ -156,14 +156,15 @@ foreach row_object [$block getRows] {
     }
 }
 set channel_rows [lsort -integer -index 0 $channel_rows]
-# BUFx10 fits the 0.768 um that six rows leave each bit. At BUFx6f in five rows the routed runs behind the
-# repeaters reached 108 ps at SS, against 97 ps for BUFx10 in a what-if on the same wires (runs/025).
-set repeater_rows 6
+# Five rows leave each bit 0.64 um, room for BUFx6f, and three rows free for the trunk and for repair buffers
+# on the nets that cross the row buffer. With six rows of BUFx10 (97 ps against 108 ps behind the repeaters in a
+# what-if) those buffers no longer fitted, and legalization failed in the route stage (DPL-0036, runs/026).
+set repeater_rows 5
 if {[llength $channel_rows] < $repeater_rows} {
     error "the repeater channel has [llength $channel_rows] rows, fewer than $repeater_rows"
 }
 set channel_rows [lrange $channel_rows [expr {([llength $channel_rows] - $repeater_rows) / 2}] end]
-set repeater_master [[ord::get_db] findMaster BUFx10_ASAP7_75t_L]
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set placements {}
 foreach net $bus_nets {
     if {![regexp {\[([0-9]+)\]$} [string map {\\ {}} [$net getName]] -> bit]} {
