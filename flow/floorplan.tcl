@@ -154,10 +154,10 @@ proc bus {name width} {
 set row_pitch 0.128
 set row_start [expr {$center_y - 256 * $row_pitch}]
 place_pin_row [concat [bus s_row_tdata 512] s_row_tuser s_row_tvalid s_row_tready] west M6 $row_start $row_pitch
-# clk_core on the clock layer M6, on the free track between row bits 255 and 256 at the middle of the band
-set row_middle [expr {[track 0.016 0.064 $row_start] + 256 * $row_pitch - 0.064}]
-place_pin_row clk_core west M6 $row_middle $row_pitch
-place_pin_row rst_core_n west M4 [expr {$center_y + 0.96}] 0.96
+# The clock pins stay on M4 and M5, each with its root buffer beside it, so the port nets are a few microns long.
+# On M6 and M7 the global placement of the same netlist ended 19% longer in HPWL and threw cells across the die
+# in its last 20 iterations (runs/026).
+place_pin_row {clk_core rst_core_n} west M4 $center_y 0.96
 
 # scan: west edge, south end
 place_pin_row [concat scan_en scan_mode [bus scan_in 12] [bus scan_out 12]] west M4 [expr {$margin_y + 4.0}] 0.48
@@ -174,9 +174,7 @@ set bus_pitch 0.128
 set bus_start [expr {$center_x - 288 * $bus_pitch}]
 place_pin_row [bus noc_rd_in 576] north M7 $bus_start $bus_pitch
 place_pin_row [bus noc_rd_out 576] south M7 $bus_start $bus_pitch
-# clk_noc on M7 like the bus, on the free track between bits 287 and 288 at the middle of the band
-place_pin_row clk_noc north M7 [expr {[track 0.016 0.064 $bus_start] + 288 * $bus_pitch - 0.064}] $bus_pitch
-place_pin_row rst_noc_n north M5 [expr {$center_x + 0.96}] 0.96
+place_pin_row {clk_noc rst_noc_n} north M5 $center_x 0.96
 
 foreach bterm [$block getBTerms] {
     if {[llength [$bterm getBPins]] == 0} {
