@@ -142,7 +142,7 @@ The clocks are asynchronous to each other. In the scan shift mode both run at 10
 
 Registers that share an enable are clocked through ``rp_clock_gate``, an integrated clock gate with a test enable. Each flop splitter has its own gate, opened by a load of that node, and the stage registers of each region are gated by the region's copy of the hold. The synchronized reset is ORed into every gate's enable, so a reset clears the stages even while the hold has closed their gates.
 
-clk_core enters at the middle of the west edge. Its tree above the leaf buffers is routed on M6 and M7 only, and the leaf nets use the lower layers. The 65 clock gates are ICGx4 cells in the layout (the RTL names ICGx1, which the flow upsizes), each fed by a buffer of its own, so that the net above every gate counts as a tree net for the router. The tree builder balances the gates' subtrees only coarsely, so the clock stage then brings the mean arrival of each gate's registers, and of each leaf net of the free tree, to the latest large group's mean by buffers ahead of the gate. The row input registers are brought 45 ps ahead of that target, inside the 50 ps port skew limit, since their inputs may change at the mean clock arrival and any latency past it is paid in hold buffers at the west edge. Scan chains follow the gates (all registers of one gate in a row), so that most shift paths share the clock path down to their gate. The SRAM clock pins are hung on the register tree after the tree is built, at points chosen by the setup room of their input paths, which cuts the hold buffers at about 1,500 SRAM input pins. Both clocks enter on a clock layer, clk_core on M6 and clk_noc on M7, and each drives a root buffer (BUFx16f) beside its pin, so that the port net is a few microns long. The row input registers' gate is fed from the clk_core root itself, so that the balance can delay it to 45 ps ahead of the target rather than leave it wherever the tree puts it. Each buffer of both trees is sized for its loads before the balance, one step at a time until its loads see at most 50 ps in the placement estimate, which gives the routed pins room under the 70 ps limit. The SRAM clock buffers end as BUFx8, against BUFx4 before, whose outputs into the macros' 25 fF clock pins read 85 to 88 ps. The clock stage reports its worst clock pin slew at SS.
+clk_core enters at the middle of the west edge. Its tree above the leaf buffers is routed on M6 and M7 only, and the leaf nets use the lower layers. The 65 clock gates are ICGx4 cells in the layout (the RTL names ICGx1, which the flow upsizes), each fed by a buffer of its own, so that the net above every gate counts as a tree net for the router. The tree builder balances the gates' subtrees only coarsely, so the clock stage then brings the mean arrival of each gate's registers, and of each leaf net of the free tree, to the latest large group's mean by buffers ahead of the gate. The row input registers are brought 45 ps ahead of that target, inside the 50 ps port skew limit, since their inputs may change at the mean clock arrival and any latency past it is paid in hold buffers at the west edge. Scan chains follow the gates (all registers of one gate in a row), so that most shift paths share the clock path down to their gate. The SRAM clock pins are hung on the register tree after the tree is built, at points chosen by the setup room of their input paths, which cuts the hold buffers at about 1,500 SRAM input pins. Each clock pin drives a root buffer (BUFx16f) beside it, so that the port net is a few microns long. The pins stand on M4 (clk_core) and M5 (clk_noc) among the signal pins. On the clock layers, M6 and M7, the global placement of the same netlist ended 19% longer and threw cells across the die in its last iterations (runs/026), so they stay there. The row input registers' gate is fed from the clk_core root itself, so that the balance can delay it to 45 ps ahead of the target rather than leave it wherever the tree puts it. Each buffer of both trees is sized for its loads before the balance, one step at a time until its loads see at most 50 ps in the placement estimate, which gives the routed pins room under the 70 ps limit. The SRAM clock buffers end as BUFx8, against BUFx4 before, whose outputs into the macros' 25 fF clock pins read 85 to 88 ps. The clock stage reports its worst clock pin slew at SS.
 
 clk_noc enters at the middle of the north edge and serves only the two bus strips, 190 um apart. Its tree above the leaf buffers is designed from the floorplan and replaces the tree builder's levels. The root drives a run on M7 down to the repeater channel in the middle of the core, where two buffers send equal runs back north and on south to a feed at the middle of each strip. Each feed drives four branch buffers along its strip, and each branch the leaf buffers nearest to it. Every net of this trunk has one or two loads and at most about 100 um of wire, and both strips are reached through the same cells and the same lengths of wire, so they are matched by construction. In the clock stage's estimate the strips' mean arrivals are 0.6 ps apart. A remaining difference over 8 ps would be taken out by delay buffers ahead of the earlier strip's feed.
 
@@ -237,7 +237,7 @@ The tree, its three SRAMs and the first bus stage lie north of the block. The bu
 Pins
 ~~~~
 
-The positions are those that the floorplan stage sets; the clock pins moved to the clock layers after runs/022. The integration notes, section Pins, give them by interface.
+The positions are those that the floorplan stage sets. The integration notes, section Pins, give them by interface.
 
 .. list-table::
    :header-rows: 1
@@ -251,13 +251,9 @@ The positions are those that the floorplan stage sets; the clock pins moved to t
      - M6
      - y 69.6 to 135.4 um
    * - west
-     - ``clk_core``
-     - M6
-     - y 102.3 um, between row bits 255 and 256
-   * - west
-     - ``rst_core_n``
+     - ``clk_core``, ``rst_core_n``
      - M4
-     - y 103.3 um
+     - y 102.3 and 103.3 um
    * - west
      - 26 scan pins, at the south end
      - M4
@@ -275,13 +271,9 @@ The positions are those that the floorplan stage sets; the clock pins moved to t
      - M7
      - x 27.0 to 100.6 um
    * - north
-     - ``clk_noc``
-     - M7
-     - x 63.8 um, between bus bits 287 and 288
-   * - north
-     - ``rst_noc_n``
+     - ``clk_noc``, ``rst_noc_n``
      - M5
-     - x 64.9 um
+     - x 63.9 and 64.9 um
    * - south
      - 576 bus outputs
      - M7

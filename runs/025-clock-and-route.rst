@@ -32,7 +32,8 @@ branches per strip.
      - not reported
      - 69.1 ps, no pin over 70 ps
 
-The clock pins moved to the clock layers (clk_core on M6, clk_noc on M7), each with a BUFx16f root beside it.
+Each clock pin has a BUFx16f root beside it. The pins were also moved to the clock layers (clk_core on M6,
+clk_noc on M7) and moved back after runs/026, whose global placement diverged with them.
 A sizing pass moves each clock buffer up one size while its loads see more than 50 ps (36 buffers in the
 trial). The SRAM clock buffers became BUFx8 and their pins read 37 ps in the estimate, against 64 ps behind
 BUFx4.
