@@ -284,7 +284,7 @@ Row and write pins are ordered by bit along the middle band of the west and east
 Crossing bus
 ~~~~~~~~~~~~
 
-The bus runs down the middle of the core on M7, across the row path on M4 and M6 at right angles. Its 576 pins stand on every other M7 track (128 nm), so the band is about 74 um wide and keeps room for the M7 supply straps and the global router's reserve. At one track a bit (a band of 37 um) the router moved about 90 bits to M5. An unbuffered M5 wire of 187 um has about 60 ps of Elmore delay and 132 ps of slew, over the 120 ps limit, and the global router lays a long run on the lowest vertical layer with room, which over the macros is M5. Each bit therefore has a BUFx6f repeater at mid-span, in a channel of standard-cell rows between the row buffer's upper and lower halves (6.24 um between the macros, eight rows inside their halos). The repeaters stand under their pins in five rows of the channel, bit i in row i mod 5, which leaves each repeater 0.64 um and keeps three rows for the clk_noc trunk and for the repair buffers of the nets that cross the row buffer. Six rows of BUFx10 would have been 10 ps faster behind the repeaters, but the route stage's repair buffers then no longer fitted the channel. Each half of a bit is a run of about 98 um. Routed with its neighbours on adjacent tracks of the band, such a run reads about 100 ps of slew at SS, most of it from the wire and its coupling, so the global router is kept off M5 over the row buffer: M5 there gives 90% of its capacity to the straps, and the bus runs on M7, whose resistance per micron is two thirds of M5's. The bus nets are left out of every later repair, because a repair buffer finds a site only in the channel or the strips, far from mid-span. The two register stages sit in strips of 11 rows near the north and south edges, bit i under its pin. Apart from the repeater channel, no cells are placed where the bus crosses the row buffer. The M7 straps cross the band at their normal pitch and take about 15% of its tracks.
+The bus runs down the middle of the core on M7, across the row path on M4 and M6 at right angles. Its 576 pins stand on every other M7 track (128 nm), so the band is about 74 um wide and keeps room for the M7 supply straps and the global router's reserve. At one track a bit (a band of 37 um) the router moved about 90 bits to M5. An unbuffered M5 wire of 187 um has about 60 ps of Elmore delay and 132 ps of slew, over the 120 ps limit, and the global router lays a long run on the lowest vertical layer with room, which over the macros is M5. Each bit therefore has a BUFx6f repeater at mid-span, in a channel of standard-cell rows between the row buffer's upper and lower halves (6.24 um between the macros, eight rows inside their halos). The repeaters stand under their pins in five rows of the channel, bit i in row i mod 5, which leaves each repeater 0.64 um and keeps three rows for the clk_noc trunk and for the repair buffers of the nets that cross the row buffer. Six rows of BUFx10 would have been 10 ps faster behind the repeaters, but the route stage's repair buffers then no longer fitted the channel. Each half of a bit is a run of about 98 um. Routed with its neighbours on adjacent tracks of the band, such a run reads about 100 ps of slew at SS, most of it from the wire and its coupling, so the global router is kept off M5 over the row buffer: M5 there gives 90% of its capacity to the straps, and the bus runs on M7, whose resistance per micron is two thirds of M5's. The bus nets are kept from the repairs of the placement, clock and route stages and freed for the ECO and patch stages' slew repair on the extracted wires. Left to the router alone, some runs reached 196 ps at SS. A repair buffer on a run finds a site only in the channel or the strips, so these repairs can also leave a run slow (151 ps behind ``wire25554`` in runs/022). The two register stages sit in strips of 11 rows near the north and south edges, bit i under its pin. Apart from the repeater channel, no cells are placed where the bus crosses the row buffer. The M7 straps cross the band at their normal pitch and take about 15% of its tracks.
 
 Macro halos and channels leave every standard-cell row either abutting nothing or wide enough for a tap cell within 30 um of every cell.
 

@@ -93,12 +93,23 @@ foreach group $split_groups {
     [[$buffer findITerm Y] getNet] setSigType CLOCK
 }
 
-# The bus nets stay as placed. A repair buffer on a run between the stages finds a site only in the repeater
-# channel or the strips, far from mid-span, and one such buffer left its run at 151 ps (runs/022).
+# The bus nets are free for this repair only. Each has its repeater, yet left to the router alone some runs
+# reached 196 ps at SS (runs/026), and in the first ECO of the new power grid two were over the limit
+# (152 ps and 143 ps, runs/020).
+set bus_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend bus_nets $net
+    }
+}
 set test_inputs [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_inputs
 repair_design -slew_margin 10
 set_case_analysis 0 $test_inputs
+foreach net $bus_nets {
+    $net setDoNotTouch 1
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # hold buffers as in the clock stage
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

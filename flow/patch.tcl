@@ -13,9 +13,16 @@ tee -quiet -file $stage_dir/summary.rpt {report_worst_slack -max}
 tee -quiet -append -file $stage_dir/summary.rpt {report_worst_slack -min}
 tee -quiet -append -file $stage_dir/summary.rpt {report_check_types -max_slew -max_capacitance -violators}
 
-# repairs, the bus nets left as in the ECO stage
+# repairs, the bus nets free as in the ECO stage
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+set bus_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend bus_nets $net
+    }
 }
 remove_fillers
 global_route -start_incremental
@@ -23,6 +30,9 @@ set test_inputs [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_inputs
 repair_design -slew_margin 10
 set_case_analysis 0 $test_inputs
+foreach net $bus_nets {
+    $net setDoNotTouch 1
+}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 2
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
@@ -39,9 +49,6 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-foreach inst $changed {
-    set planned([$inst getName]) [$inst getLocation]
-}
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {1500 100}
 set_placement_padding -global -left 0 -right 0
@@ -49,39 +56,6 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# A slew buffer that legalization took more than 10 um from the place that the repair chose for it is taken out
-# again. Over the macros the nearest free site can be 20 um off the wire, and such a buffer left its net worse
-# than before (wire25554 at 151 ps, runs/022). Its driver's net is routed again.
-set far_buffers {}
-set far_drivers {}
-foreach inst $changed {
-    set name [$inst getName]
-    if {[info exists master_before($name)] || ![string match wire* $name]} {
-        continue
-    }
-    lassign $planned($name) planned_x planned_y
-    lassign [$inst getLocation] x y
-    if {abs($x - $planned_x) + abs($y - $planned_y) > 10 * [$block getDbUnitsPerMicron]} {
-        lappend far_buffers $name
-        lappend far_drivers [[[$inst findITerm A] getNet] getFirstOutput]
-    }
-}
-set kept {}
-foreach inst $changed {
-    if {[lsearch -exact $far_buffers [$inst getName]] < 0} {
-        lappend kept $inst
-    }
-}
-set changed $kept
-if {[llength $far_buffers]} {
-    remove_buffers {*}$far_buffers
-}
-foreach driver $far_drivers {
-    if {$driver ne "NULL"} {
-        lappend changed [$driver getInst]
-    }
-}
-puts "patch: [llength $far_buffers] slew buffers legalized more than 10 um away taken out"
 set touched {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {

@@ -123,10 +123,9 @@ its 98 um off M7 on average. A what-if on the final database of runs/022 with si
 The runs are dominated by their wire and its coupling. BUFx10 in six rows, the largest that fits the 0.768 um
 per bit, was tried and given up in runs/026: the two rows left free could not hold the route stage's repair
 buffers. The repeaters stay BUFx6f in five rows. Over the row buffer M5 gives 90% of its capacity to the
-straps, so the bus takes M7 (global route of the trial: M5 demand 163k against 212k, M7 191k against 146k, no overflow). The bus
-nets are left out of the ECO and patch repairs, since ``wire25554``, a repair buffer that legalization moved
-22 um into the channel, left its run at 151 ps. The patch stage now takes out a slew buffer that legalization
-moved more than 10 um. The three data pins of runs/022 were checked in a plain timing session on its final
+straps, so the bus takes M7 (global route of the trial: M5 demand 163k against 212k, M7 191k against 146k, no overflow). Keeping
+the bus nets out of the ECO and patch repairs, and taking out the patch stage's slew buffers that
+legalization moved more than 10 um, were tried and given up in runs/026. The three data pins of runs/022 were checked in a plain timing session on its final
 database: the same 151.2, 130.1 and 128.9 ps with and without the grade set-up, so the extraction and not the
 derate decides them.
 
