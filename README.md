@@ -37,15 +37,17 @@ Every SRAM figure rests on a typical-only view and is an estimate.
 
 | item | state |
 |---|---|
-| specification, interface, integration notes, review table | written; the repeater channel has its own review rows (R10, T1 to T4) |
+| specification, interface, integration notes, review table | written; the repeater channel has its own review rows (R10, T1 to T4); the specification's floorplan and cell figures follow the synthesis of the frozen RTL, and the integration notes give pins, insertion delays, budgets, resets, supply and views from runs/022 |
 | RTL, bench, reference model, coverage, mutants | frozen at db66234; pass in CI and in the full sign-off run |
 | constraints for func and shift, grade set-up | written; `sdc`, `constrained` and `exceptions` pass |
 | floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; `placement`, `macros`, `grid` and `ir` pass |
-| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early, hold repair with HB4xp67 (runs/012, runs/016); `clocks` passes. Open: 37 tree pins over 70 ps at SS (own check), the long clk_noc net to the second bus stage, and 1,928 um of clock wire below M6 |
-| routing | closed: the route stage's detailed route ends with 0 violations (runs/018), as do the ECO stage's reroute and the patch stage (runs/020, runs/022) |
-| ECO and patch stages | the ECO stage extracts in its own session, repairs, splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again (runs/019, runs/020); the patch stage repairs the slews that this leaves and routes only the touched nets (runs/022) |
-| final database, GDS, DEF, netlist, views | built by `make final` and `make views` in `build/` |
-| full sign-off run | SIGNOFF OPEN: 27 of 28 checks pass, `electrical` open (runs/022); `runs/signoff.csv` holds its figures |
+| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip (strips 0.6 ps apart in the clock stage's estimate), BUFx16f roots beside both clock pins, every clock driver sized for its loads and the worst clock pin reported by the stage (runs/025). `clocks` passed in runs/022. Open: the routed figures of the reworked trees (37 tree pins over 70 ps and 1,928 um of clock wire below M6 in runs/022) |
+| routing | the route stage routes the whole block after each repair, and the clock nets above the leaves keep the guides of a route without overflow passes (runs/025). Runs/022's stages all ended with 0 violations (runs/018, runs/020, runs/022). Open: in runs/026 the route stage's detailed route was at 16 violations after its fifteenth iteration, at the row buffer's west edge, where M5 is cut for the bus |
+| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again (runs/019, runs/020); the patch stage repairs the slews that this leaves and routes only the touched nets (runs/022); set-up, extraction, detailed route with its retry and the fill are procs of `flow/setup.tcl` |
+| final database, GDS, DEF, netlist, views | built by `make final` and `make views` in `build/`; the views' read-back checks pass on the final database of runs/022, the SS model within 1.1 ps of the flat block with the grade set-up (runs/023) |
+| grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`, from the database of runs/022) |
+| hold buffers | classified on the final database of runs/022 (runs/024): 3,499 in all, 1,855 on scan shift paths inside one clock gate, 609 on the row inputs, 1,211 within 20 um of the west edge |
+| full sign-off run | runs/022: SIGNOFF OPEN, 27 of 28 checks pass, `electrical` open; `runs/signoff.csv` holds its figures. The clean-clone run of the reworked flow (runs/026) had not finished when this landed. Release 1.0 is not made |
 
 Every check that has not passed stands in `signoff/pending` with its figure and cause.
 
