@@ -182,7 +182,7 @@ The insertion delay is the latency from the clock pin to the register clock pins
 
 The chip's tree must reach the block's clock pin earlier than the registers that talk to the block by the mean insertion delay of the corner, or the difference comes out of the port budgets. The latest clk_core register belongs to the pipeline control, which holds the hold register and its copies. The two clk_noc stages lie 180 um apart at the north and south edges, which makes most of that clock's spread.
 
-The clock pins were timed behind a ``BUFx4_ASAP7_75t_L`` driver, which gives 76.4 ps on ``clk_core`` and 83.1 ps on ``clk_noc`` at SS (``make own-checks``, runs/022), above the specification's 70 ps limit on clock pins. The integrating level must drive each clock pin with a stronger buffer close to the pin.
+The clock pins were timed behind a ``BUFx4_ASAP7_75t_L`` driver, which gives 76.4 ps on ``clk_core`` and 83.1 ps on ``clk_noc`` at SS (``make own-checks``, runs/022), above the specification's 70 ps limit on clock pins. The integrating level must drive each clock pin with a stronger buffer close to the pin. The reworked clock stage (runs/025) puts a BUFx16f root beside each clock pin, so that the port net is a few microns long. Its routed figures are not measured yet.
 
 Port budgets
 ------------
