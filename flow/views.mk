@@ -52,7 +52,7 @@ VIEW_STA := sta -no_splash -exit
 
 check-views: check-views-lef check-views-sdc check-views-model
 
-check-views-lef: $(VIEWS)/$(DESIGN).lef $(VIEW_DATABASE) scripts/check_view_lef.tcl
+check-views-lef: $(VIEWS)/$(DESIGN).lef $(VIEW_DATABASE) scripts/check_view_lef.tcl scripts/check_result.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	@DATABASE=$(VIEW_DATABASE) LEF=$< $(call check_openroad,scripts/check_view_lef.tcl,$(VIEW_CHECKS)/lef.log)
 
@@ -60,7 +60,7 @@ VIEW_SDC_CHECKS := $(foreach mode,$(VIEW_MODES),check-views-sdc-$(mode))
 .PHONY: $(VIEW_SDC_CHECKS)
 check-views-sdc: $(VIEW_SDC_CHECKS)
 
-$(VIEW_SDC_CHECKS): check-views-sdc-%: $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v scripts/check_view_sdc.tcl
+$(VIEW_SDC_CHECKS): check-views-sdc-%: $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v scripts/check_view_sdc.tcl scripts/check_result.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	@SDC=$< NETLIST=$(VIEWS)/$(DESIGN).v $(VIEW_STA) scripts/check_view_sdc.tcl > $(VIEW_CHECKS)/sdc_$*.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL|check_view_sdc|Error)' $(VIEW_CHECKS)/sdc_$*.log; exit $$status

@@ -7,17 +7,7 @@ if {$block eq "NULL"} {
     exit 1
 }
 set dbu [$block getDbUnitsPerMicron]
-set failures 0
-
-proc check {passed message} {
-    global failures
-    if {$passed} {
-        puts "pass  $message"
-    } else {
-        puts "FAIL  $message"
-        incr failures
-    }
-}
+source scripts/check_result.tcl
 
 proc area {master} {
     global dbu

@@ -1,17 +1,7 @@
 source flow/setup.tcl
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/final/$design.odb"}]
 set lef_file $::env(LEF)
-set failures 0
-
-proc check {passed message} {
-    global failures
-    if {$passed} {
-        puts "pass  $message"
-    } else {
-        puts "FAIL  $message"
-        incr failures
-    }
-}
+source scripts/check_result.tcl
 
 # The abstract is read beside the block, as a master of its own library.
 read_db $database

@@ -2,17 +2,7 @@ source flow/setup.tcl
 set sdc_file $::env(SDC)
 set netlist $::env(NETLIST)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set failures 0
-
-proc check {passed message} {
-    global failures
-    if {$passed} {
-        puts "pass  $message"
-    } else {
-        puts "FAIL  $message"
-        incr failures
-    }
-}
+source scripts/check_result.tcl
 
 foreach file [list $sdc_file $netlist] {
     if {![file exists $file]} {
