@@ -62,11 +62,45 @@ floorplan and placement inputs match that flow's. Its stage figures, from the st
      - setup -24.3 ps, hold -11.8 ps on global-route parasitics; the worst path starts at
        ``u_row_buffer._11_``, clocked at 428.8 ps through 114.8 ps of slew on the same leaf net
    * - route, detailed
-     - still running at landing
-     - 18,719 violations after the first pass, then 5,250, 5,088, 863, 365, 274, 152, 99, 96, 96, 70, 60, 33
-       and 16, 16, 16 after the fifteenth iteration (runs/018: 0 after the ninth); the last sixteen are M3
-       spacing and shorts to the VDD and VSS via stacks of the M5 straps at x 8 to 14 um, y 75 to 89 um, among
-       the row inputs' nets west of the row buffer
+     - 6,778 s (113 min), 12.4 GB
+     - 0 violations after 32 iterations: 18,719 after the first pass, then 5,250, 5,088, 863, 365, 274, 152,
+       99, 96, 96, 70, 60, 33, 16, 5, 2 and 1 over the later ones (runs/018: 0 after the ninth). The last ones
+       were M3 spacing and shorts to the VDD and VSS via stacks of the M5 straps at x 8 to 14 um, y 75 to
+       89 um, among the row inputs' nets west of the row buffer
+
+The routed database of the route stage was checked before the ECO stage ran on it, with an extraction of its
+own and the functional SDC at SS, without the grade set-up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route stage of this run
+     - final database of runs/022
+   * - clock wire above the leaves below M6 (``check_clock_layers.tcl``)
+     - 510.9 um (M5 304.5, M4 132.0, M3 63.0, M2 11.4)
+     - 1,928.3 um
+   * - clock pins over 70 ps at SS, functional mode (``check_clock_slew.tcl``)
+     - 6, worst 134.7 ps
+     - 37, worst 139.1 ps
+   * - data pins over 120 ps at SS
+     - 112 before the ECO stage's repair, worst 224.2 ps on ``bus_repeated_429``
+     - 3 after the patch stage
+   * - setup / hold, no aging or OCV
+     - -4.6 / -21.3 ps before the ECO stage's repair
+     - after the ECO and patch stages, and not with the same set-up: +51.2 ps setup with OCV and without
+       aging, +9.3 ps hold with the grade set-up
+
+Of the six clock pins, three sit on the leaf net ``clknet_2_1_0_clk_core_regs`` (134.7, 118.3 and 114.2 ps),
+whose registers lie from y 40 to y 157 um and which the ECO stage splits. The other three are the clk_noc
+trunk: 95.7 and 95.6 ps at the two turn buffers' inputs and 81.3 ps at the south feed. The trunk's runs lie on
+M7 as designed (94 to 95 um each), but on the free track between two bus bits, so 14 to 21 fF of their 20 to
+26 fF is coupling to the bus. A wider spacing for the trunk's nets or a track outside the bus band is the next
+step; neither was tried here.
+
+Of the clock wire below M6, ``clknet_0_u_tree_flops.splitter_node[22].load_clock`` has the most (51.8 um). Its
+guides lie on M7 (86.6 um) and M6 (3.4 um) only, and it runs at x 13.5 um through the area where the router
+needed its last iterations, so the remainder comes from the detailed router leaving its guides there.
 
 The ECO and patch scripts of commit 42fd137 were pulled into the clone while its route stage ran, before make
 reached the ECO stage. They free the bus nets for the slew repair again and drop the patch stage's removal of
@@ -108,6 +142,6 @@ tried without it in this session.
 Not run
 -------
 
-The ECO, patch and final stages, the sign-off command and the project's own checks of this attempt had not
-run when this landed, so no figure of this record is a sign-off figure. ``signoff run --record`` and the
+The ECO stage was running when this landed; the patch and final stages, the sign-off command and the project's
+own checks of this attempt had not run, so no figure of this record is a sign-off figure. ``signoff run --record`` and the
 release run were not made.
