@@ -2,7 +2,7 @@
 
 The range partitioner is one block of a sort offload accelerator. It takes one 64-byte row per cycle at 1.0 GHz on an AXI4-Stream, finds each row's bucket in a 256-bucket splitter tree on a 64-bit key, and writes the row into its bucket's open 4 KB page, posting a descriptor for each closed page. A 576-bit read-return bus on a second clock passes through it from north to south. The block is one flat level on ASAP7 with nine SRAM macros, closed at SS, 0.63 V, 100 C with 5% OCV and a 4% end-of-life aging derate.
 
-**Status: not signed off.** The last complete sign-off run (runs/022, flow of commit 0ab66f4) ended SIGNOFF OPEN: every check passes but `electrical`, with six pins over the 120 ps transition limit at SS, and two of the project's own checks fail (clock-tree pin slew against 70 ps, clock wire below M6). The flow has since been reworked at those causes (runs/025): a clk_noc trunk designed from the floorplan, root buffers beside both clock pins, clock drivers sized for their loads, full global routes in which the clock nets above the leaves keep the clock layers, and the shared ECO and patch set-up in procs of the flow library. The proof of that flow, `make signoff` from a clean clone (runs/026), had not finished when this landed; its stage figures so far are given below and in runs/026.
+**Status: not signed off.** The last complete sign-off run (runs/022, flow of commit 0ab66f4) ended SIGNOFF OPEN: every check passes but `electrical`, with six pins over the 120 ps transition limit at SS, and two of the project's own checks fail (clock-tree pin slew against 70 ps, clock wire below M6). The flow has since been reworked at those causes (runs/025): a clk_noc trunk designed from the floorplan, root buffers beside both clock pins, clock drivers sized for their loads, full global routes in which the clock nets above the leaves keep the clock layers, and the shared ECO and patch set-up in procs of the flow library. The proof of that flow, `make signoff` from a clean clone (runs/026), had routed the block (0 violations) and was in its ECO stage when this landed. On its routed database before the ECO stage, 6 clock pins read over 70 ps at SS (37 in runs/022) and 510.9 um of clock wire above the leaves lies below M6 (1,928 um); its sign-off figures do not exist yet, so every sign-off figure below is still that of runs/022.
 
 ![routed block, cells by unit, filler cells left out](doc/images/routed.png)
 
@@ -18,9 +18,9 @@ Every SRAM figure rests on a typical-only view and is an estimate.
 | hold, every mode, SS, TT and FF | slack at least 0 | +9.3 ps | -144.6 ps |
 | transition, data and clock | 120 ps | **6 pins over at SS** (worst 151.2 ps at `u_noc_stage2._1091_/A`; 139.1 ps at `clkbuf_3_2_0_clk_noc/A`), 3 at TT and FF | 1,599 pins over |
 | clock pin slew at TT (sign-off) | 60 ps | 37.0 ps | 89 ps |
-| clock-tree pin slew, every corner and mode (specification) | 70 ps | **37 pins over at SS, 7 at FF** (worst 139.9 ps) | 114 pins over |
+| clock-tree pin slew, every corner and mode (specification) | 70 ps | **37 pins over at SS, 7 at FF** (worst 139.9 ps); reworked flow, routed database before its ECO stage (runs/026): 6 at SS, worst 134.7 ps | 114 pins over |
 | port skew, clk_core / clk_noc | 50 ps / 45.5 ps from the mean | 27.2 ps / 37.8 ps | 149 ps |
-| clock routing above the leaves | M6 and M7 only | **1,928 um below M6** (1,603 um on M5) | 3,763 um |
+| clock routing above the leaves | M6 and M7 only | **1,928 um below M6** (1,603 um on M5); reworked flow before its ECO stage (runs/026): 510.9 um | 3,763 um |
 | static IR drop, bump feeds | 2% per rail | 1.10% VDD, 1.03% VSS | 3.84% VDD (fed over every strap) |
 | DRC, LVS, routing | no error | pass, 0 router violations | pass |
 | SLVT share | at most 28% | 0% | 0% |
