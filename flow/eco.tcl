@@ -183,7 +183,7 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $touched nets touched, every net routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 global_route_with_clock_layers $stage_dir/congestion.rpt
 
 route_repaired $stage_dir 4
