@@ -145,7 +145,7 @@ Not run
 The ECO stage repaired 219 slew violations with 199 buffers, split the leaf net ``clknet_2_1_0_clk_core_regs``
 into three groups and added the reset synchronizers' hold buffers (534 nets touched). It then spent over 30
 minutes on one thread in the incremental global route that closes the repairs, which the rework had called
-without ``-allow_congestion`` (the ECO trial of runs/025, on a less congested database, passed the same call in
+without ``-allow_congestion`` (the ECO trial on the route database of runs/022, a less congested one, passed the same call in
 seconds). The option is restored in the following commit, which this run did not use. The patch and final
 stages, the sign-off command and the project's own checks of this attempt had not run when this landed, so no
 figure of this record is a sign-off figure. ``signoff run --record`` and the
