@@ -2,7 +2,7 @@
 
 The range partitioner is one block of a sort offload accelerator. It takes one 64-byte row per cycle at 1.0 GHz on an AXI4-Stream, finds each row's bucket in a 256-bucket splitter tree on a 64-bit key, and writes the row into its bucket's open 4 KB page, posting a descriptor for each closed page. A 576-bit read-return bus on a second clock passes through it from north to south. The block is one flat level on ASAP7 with nine SRAM macros, closed at SS, 0.63 V, 100 C with 5% OCV and a 4% end-of-life aging derate.
 
-**Status: not signed off.** The last complete sign-off run (runs/022, flow of commit 0ab66f4) ended SIGNOFF OPEN: every check passes but `electrical`, with six pins over the 120 ps transition limit at SS, and two of the project's own checks fail (clock-tree pin slew against 70 ps, clock wire below M6). The flow has since been reworked at those causes (runs/025): a clk_noc trunk designed from the floorplan, root buffers beside both clock pins, clock drivers sized for their loads, full global routes in which the clock nets above the leaves keep the clock layers, and the shared ECO and patch set-up in procs of the flow library. The proof of that flow, `make signoff` from a clean clone (runs/026), had routed the block (0 violations) and was in its ECO stage when this landed. On its routed database before the ECO stage, 6 clock pins read over 70 ps at SS (37 in runs/022) and 510.9 um of clock wire above the leaves lies below M6 (1,928 um); its sign-off figures do not exist yet, so every sign-off figure below is still that of runs/022.
+**Status: not signed off.** The last complete sign-off run (runs/022, flow of commit 0ab66f4) ended SIGNOFF OPEN: every check passes but `electrical`, with six pins over the 120 ps transition limit at SS, and two of the project's own checks fail (clock-tree pin slew against 70 ps, clock wire below M6). The flow has since been reworked at those causes (runs/025): a clk_noc trunk designed from the floorplan, root buffers beside both clock pins, clock drivers sized for their loads, full global routes in which the clock nets above the leaves keep the clock layers, and the shared ECO and patch set-up in procs of the flow library. The proof of that flow, `make signoff` from a clean clone (runs/026), routed the block with 0 violations and then held up in its ECO stage's incremental global route, called without `-allow_congestion` (restored since, untested), when this landed. On its routed database before the ECO stage, 6 clock pins read over 70 ps at SS (37 in runs/022) and 510.9 um of clock wire above the leaves lies below M6 (1,928 um); its sign-off figures do not exist yet, so every sign-off figure below is still that of runs/022.
 
 ![routed block, cells by unit, filler cells left out](doc/images/routed.png)
 
