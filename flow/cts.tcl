@@ -134,8 +134,14 @@ proc mean {values} {
 # whose pins saw 133 to 139 ps (runs/022). Its levels above the leaf buffers are replaced by a trunk that reaches
 # both strips through the same cells and lengths of wire. The root stands at the pin and drives a run on M7 to the
 # repeater channel in the middle of the core. There two buffers send equal runs back north and on south to a feed
-# at the middle of each strip, which drives four branch buffers along the strip, each with the leaf buffers
+# near the middle of each strip, which drives four branch buffers along the strip, each with the leaf buffers
 # nearest to it. Every run is a net of one or two loads of at most about 100 um.
+# The root's run and the north run cross the same span between the north strip and the channel. Side by side,
+# 3 um apart, the detailed router found room on M7 for only one of them at double width and spacing among the
+# bus bits and laid the root's run on M5 (126.6 ps at the turn buffers' inputs, runs/028). Each turn buffer
+# and its strip's feed therefore stand in one column, half an M7 strap pitch (5.4 um) west or east of the
+# pin, so that each run is one straight upright wire with a column of its own and the root's run stays at
+# the pin.
 set noc_port [$block findBTerm clk_noc]
 set noc_net [$noc_port getNet]
 set noc_leaves {}
@@ -191,13 +197,14 @@ foreach inst [$block getInsts] {
 set channel_y [expr {($channel_south + $channel_north) / 2}]
 
 set branch_count 4
+set run_offset [expr {round(5.4 * $dbu)}]
+set run_x [dict create north [expr {$noc_pin_x - $run_offset}] south [expr {$noc_pin_x + $run_offset}]]
 set strip_feeds [dict create]
 dict for {strip leaves} $noc_strips {
     if {[llength $leaves] < $branch_count} {
         error "the $strip strip of clk_noc has [llength $leaves] leaf buffers"
     }
     set leaves [lsort -integer -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $leaves]
-    set xs [lmap leaf $leaves {lindex [$leaf getLocation] 0}]
     set strip_y [mean [lmap leaf $leaves {lindex [$leaf getLocation] 1}]]
     set branches {}
     for {set index 0} {$index < $branch_count} {incr index} {
@@ -207,8 +214,7 @@ dict for {strip leaves} $noc_strips {
         connect_new_net clk_noc_${strip}_branch_${index}_out $branch $group
         lappend branches $branch
     }
-    set feed [place_new_buffer clk_noc_${strip}_feed BUFx12f_ASAP7_75t_L \
-        [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] $strip_y]
+    set feed [place_new_buffer clk_noc_${strip}_feed BUFx12f_ASAP7_75t_L [dict get $run_x $strip] $strip_y]
     connect_new_net clk_noc_${strip}_feed_out $feed $branches
     dict set strip_feeds $strip $feed
 }
@@ -217,8 +223,8 @@ set root [place_new_buffer clk_noc_root BUFx16f_ASAP7_75t_L $noc_pin_x \
     [lindex [[dict get $strip_feeds north] getLocation] 1]]
 [$root findITerm A] connect $noc_net
 set turns {}
-foreach strip {north south} offset {-1500 1500} {
-    set turn [place_new_buffer clk_noc_${strip}_turn BUFx16f_ASAP7_75t_L [expr {$noc_pin_x + $offset}] $channel_y]
+foreach strip {north south} {
+    set turn [place_new_buffer clk_noc_${strip}_turn BUFx16f_ASAP7_75t_L [dict get $run_x $strip] $channel_y]
     connect_new_net clk_noc_${strip}_run $turn [list [dict get $strip_feeds $strip]]
     lappend turns $turn
 }

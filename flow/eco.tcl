@@ -45,20 +45,7 @@ puts "eco: [split_slow_clock_leaves 65.0 20 clock_split] clock leaf buffers"
 # The bus nets are free for this repair only. Each has its repeater, yet left to the router alone some runs
 # reached 196 ps at SS (runs/026), and in the first ECO of the new power grid two were over the limit
 # (152 ps and 143 ps, runs/020).
-set bus_nets {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        lappend bus_nets $net
-    }
-}
-set test_inputs [get_ports {scan_en scan_mode}]
-unset_case_analysis $test_inputs
-repair_design -slew_margin 10
-set_case_analysis 0 $test_inputs
-foreach net $bus_nets {
-    $net setDoNotTouch 1
-}
+repair_routed_slew
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # hold buffers as in the clock stage
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
@@ -90,23 +77,15 @@ foreach port {rst_core_n rst_noc_n} {
     }
 }
 
-# Cells that the repairs left alone are locked while the new and resized ones are legalized, so that routed
-# wires stay on their pins. A trial on the routed database of run 011 moved 26,335 nets without the locks.
-set locked {}
+# cells that the repairs left alone stay where they are
+set kept {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists placed($name)] && $placed($name) eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[info exists placed($name)] && $placed($name) eq [[$inst getMaster] getName]} {
+        lappend kept $inst
     }
 }
-# New buffers on nets that cross the bus band or the macros can start 40 um from the nearest free site.
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {1500 100}
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_around $kept
 
 # Every wire is taken out and the router lays the block again on the guides of a new global route of the whole
 # block, since the incremental route gives the nets that it routes again the signal layers, clock nets too.

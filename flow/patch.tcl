@@ -1,14 +1,20 @@
 source flow/setup.tcl
-set stage_dir $build_dir/patch
+# The stage's first round reads the ECO stage's database; flow/patch2.tcl runs this script again on the first
+# round's database.
+if {![info exists patch_stage]} {
+    set patch_stage patch
+    set patch_from eco
+}
+set stage_dir $build_dir/$patch_stage
 file mkdir $stage_dir
 set_thread_count $thread_count
-open_repair_session $build_dir/eco/$design.odb
+open_repair_session $build_dir/$patch_from/$design.odb
 set block [ord::get_db_block]
 
 # The ECO stage routes the whole block again, which left 10 pins over the slew limit at SS in its first
 # sign-off run (runs/021). This stage repairs them on the extracted wires and routes only the nets that the
 # repair touched.
-read_routed_parasitics $build_dir/eco/$design.odb $stage_dir/routed.spef $stage_dir/extract.log
+read_routed_parasitics $build_dir/$patch_from/$design.odb $stage_dir/routed.spef $stage_dir/extract.log
 tee -quiet -file $stage_dir/summary.rpt {report_worst_slack -max}
 tee -quiet -append -file $stage_dir/summary.rpt {report_worst_slack -min}
 tee -quiet -append -file $stage_dir/summary.rpt {report_check_types -max_slew -max_capacitance -violators}
@@ -17,44 +23,25 @@ tee -quiet -append -file $stage_dir/summary.rpt {report_check_types -max_slew -m
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
 }
-set bus_nets {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        lappend bus_nets $net
-    }
-}
 remove_fillers
 global_route -start_incremental
-set test_inputs [get_ports {scan_en scan_mode}]
-unset_case_analysis $test_inputs
-repair_design -slew_margin 10
-set_case_analysis 0 $test_inputs
-foreach net $bus_nets {
-    $net setDoNotTouch 1
-}
+repair_routed_slew
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 2
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # new and resized cells are legalized around the others, and their nets lose their wires
 set changed {}
-set locked {}
+set kept {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend kept $inst
     } else {
         lappend changed $inst
     }
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {1500 100}
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_around $kept
 
 set touched {}
 foreach inst $changed {
@@ -68,7 +55,7 @@ foreach inst $changed {
         }
     }
 }
-puts "patch: [llength $changed] cells new or resized, [llength $touched] nets to route again"
+puts "$patch_stage: [llength $changed] cells new or resized, [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
 
 route_repaired $stage_dir 4

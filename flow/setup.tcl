@@ -133,6 +133,52 @@ proc read_routed_parasitics {database spef_file log_file} {
     read_spef -corner ff $spef_file
 }
 
+# Slew repair on a routed block's extracted wires, for the ECO and patch stages. The bus nets, kept from every
+# earlier repair, are free for it, and the test inputs are free of their case analysis so that the shift paths
+# are repaired too. A repair buffer on a net that crosses the macros or the bus band can be legalized up to
+# 1,500 sites from where the repair put it, so that it drives a longer wire than the repair reckoned with: the
+# four data pins over 120 ps at SS in runs/028 were all behind BUFx3 repair buffers driving 46 to 95 um.
+# Buffers weaker than the bus repeater's BUFx6f are therefore left out of this repair. OpenROAD only.
+proc repair_routed_slew {} {
+    set bus_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend bus_nets $net
+        }
+    }
+    set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L}]
+    set_dont_use $weak_buffers
+    set test_inputs [get_ports {scan_en scan_mode}]
+    unset_case_analysis $test_inputs
+    repair_design -slew_margin 10
+    set_case_analysis 0 $test_inputs
+    unset_dont_use $weak_buffers
+    foreach net $bus_nets {
+        $net setDoNotTouch 1
+    }
+}
+
+# New and resized cells of a repair on a routed block are legalized around the cells that it left alone, which
+# stay locked so that their routed wires stay on their pins: a trial on the routed database of run 011 moved
+# 26,335 nets without the locks. Cells placed FIRM keep that status. New buffers on nets that cross the bus band
+# or the macros can start 40 um from the nearest free site. OpenROAD only.
+proc legalize_around {kept} {
+    set locked {}
+    foreach inst $kept {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement -max_displacement {1500 100}
+    set_placement_padding -global -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Detailed route of a repaired block. The router can stop on a pin that it finds without an access point
 # (DRT-1231), also on a net that the repairs left alone (runs/019). That net's wires are taken off as well and
 # the route is run again. OpenROAD only.
