@@ -13,7 +13,7 @@ OPENROAD := openroad -no_init -exit
 TIME := /usr/bin/time -f '%e s %M kB'
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route final gds eco patch patch2 signoff ci-flow clean-flow FORCE
+.PHONY: all synth floorplan pdn place cts route final gds eco patch patch2 patch3 signoff ci-flow clean-flow FORCE
 
 all: place
 
@@ -27,6 +27,7 @@ final: $(BUILD)/final/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 patch: $(BUILD)/patch/$(DESIGN).odb
 patch2: $(BUILD)/patch2/$(DESIGN).odb
+patch3: $(BUILD)/patch3/$(DESIGN).odb
 
 # the final stage streams the GDS beside its database
 gds: $(BUILD)/final/$(DESIGN).odb
@@ -56,7 +57,8 @@ $(eval $(call openroad_stage,route,$(SDC) flow/route_layers.tcl,$(BUILD)/cts/$(D
 $(eval $(call openroad_stage,eco,$(SDC) flow/route_layers.tcl scripts/extract_parasitics.tcl scripts/timing_session.tcl,$(BUILD)/route/$(DESIGN).odb))
 $(eval $(call openroad_stage,patch,$(SDC) flow/route_layers.tcl scripts/extract_parasitics.tcl scripts/timing_session.tcl,$(BUILD)/eco/$(DESIGN).odb))
 $(eval $(call openroad_stage,patch2,$(SDC) flow/patch.tcl flow/route_layers.tcl scripts/extract_parasitics.tcl scripts/timing_session.tcl,$(BUILD)/patch/$(DESIGN).odb))
-$(eval $(call openroad_stage,final,$(SDC),$(BUILD)/patch2/$(DESIGN).odb))
+$(eval $(call openroad_stage,patch3,$(SDC) flow/patch.tcl flow/route_layers.tcl scripts/extract_parasitics.tcl scripts/timing_session.tcl,$(BUILD)/patch2/$(DESIGN).odb))
+$(eval $(call openroad_stage,final,$(SDC),$(BUILD)/patch3/$(DESIGN).odb))
 
 # CI: the flow through placement, failing on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply

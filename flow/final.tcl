@@ -2,7 +2,7 @@ source flow/setup.tcl
 set stage_dir $build_dir/final
 file mkdir $stage_dir
 set_thread_count $thread_count
-read_db $build_dir/patch2/$design.odb
+read_db $build_dir/patch3/$design.odb
 read_libraries SS
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -41,7 +41,9 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-legalize_around $kept
+if {[llength $changed]} {
+    legalize_around $kept
+}
 
 set touched {}
 foreach inst $changed {
@@ -58,7 +60,10 @@ foreach inst $changed {
 puts "$patch_stage: [llength $changed] cells new or resized, [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
 
-route_repaired $stage_dir 4
+# A round that changes nothing leaves the routed wires as they are.
+if {[llength $changed]} {
+    route_repaired $stage_dir 4
+}
 fill_and_count $stage_dir
 
 write_db $stage_dir/$design.odb
