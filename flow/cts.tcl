@@ -136,12 +136,14 @@ proc mean {values} {
 # repeater channel in the middle of the core. There two buffers send equal runs back north and on south to a feed
 # near the middle of each strip, which drives four branch buffers along the strip, each with the leaf buffers
 # nearest to it. Every run is a net of one or two loads of at most about 100 um.
-# The root's run and the north run cross the same span between the north strip and the channel. Side by side,
-# 3 um apart, the detailed router found room on M7 for only one of them at double width and spacing among the
-# bus bits and laid the root's run on M5 (126.6 ps at the turn buffers' inputs, runs/028). Each turn buffer
-# and its strip's feed therefore stand in one column, half an M7 strap pitch (5.4 um) west or east of the
-# pin, so that each run is one straight upright wire with a column of its own and the root's run stays at
-# the pin.
+# Where the runs stand (runs/028, runs/029): the run to or from a strip must not end among the bus wires that
+# join the strip's registers to the pins on M7 (above the north strip's registers, below the south strip's),
+# every other track wide: a run at double width and spacing found no M7 there, and the router laid it on M5
+# for its whole length (the root's run in runs/028 and runs/029, the north run in runs/029). Those wires end
+# up to 0.7 um past the registers' pins. The root, the feeds and the branch buffers therefore stand four rows
+# (1.08 um) inside the strip's registers, on the side towards the channel. The three runs take columns of their own: the root's at the pin, and each turn buffer's with its
+# feed half way between the pin and the nearest M7 supply strap on its side, since a run beside a strap also
+# went to M5 (the north run in runs/029, 0.3 um from the strap).
 set noc_port [$block findBTerm clk_noc]
 set noc_net [$noc_port getNet]
 set noc_leaves {}
@@ -197,30 +199,57 @@ foreach inst [$block getInsts] {
 set channel_y [expr {($channel_south + $channel_north) / 2}]
 
 set branch_count 4
-set run_offset [expr {round(5.4 * $dbu)}]
-set run_x [dict create north [expr {$noc_pin_x - $run_offset}] south [expr {$noc_pin_x + $run_offset}]]
+set strap_west [$die xMin]
+set strap_east [$die xMax]
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+                continue
+            }
+            if {[$box xMax] <= $noc_pin_x} {
+                set strap_west [expr {max($strap_west, [$box xMax])}]
+            } elseif {[$box xMin] >= $noc_pin_x} {
+                set strap_east [expr {min($strap_east, [$box xMin])}]
+            } else {
+                error "an M7 strap crosses the clk_noc pin's column"
+            }
+        }
+    }
+}
+set run_x [dict create north [expr {($strap_west + $noc_pin_x) / 2}] south [expr {($noc_pin_x + $strap_east) / 2}]]
 set strip_feeds [dict create]
+set strip_inner_y [dict create]
 dict for {strip leaves} $noc_strips {
     if {[llength $leaves] < $branch_count} {
         error "the $strip strip of clk_noc has [llength $leaves] leaf buffers"
     }
     set leaves [lsort -integer -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $leaves]
-    set strip_y [mean [lmap leaf $leaves {lindex [$leaf getLocation] 1}]]
+    set register_ys {}
+    foreach leaf $leaves {
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend register_ys [lindex [[$iterm getInst] getLocation] 1]
+            }
+        }
+    }
+    set row_height [[[lindex $leaves 0] getMaster] getHeight]
+    set inner_y [expr {$strip eq "north" ? [tcl::mathfunc::min {*}$register_ys] - 4 * $row_height : [tcl::mathfunc::max {*}$register_ys] + 4 * $row_height}]
+    dict set strip_inner_y $strip $inner_y
     set branches {}
     for {set index 0} {$index < $branch_count} {incr index} {
         set group [lrange $leaves [expr {$index * [llength $leaves] / $branch_count}] [expr {($index + 1) * [llength $leaves] / $branch_count - 1}]]
         set branch [place_new_buffer clk_noc_${strip}_branch_$index BUFx12f_ASAP7_75t_L \
-            [mean [lmap leaf $group {lindex [$leaf getLocation] 0}]] $strip_y]
+            [mean [lmap leaf $group {lindex [$leaf getLocation] 0}]] $inner_y]
         connect_new_net clk_noc_${strip}_branch_${index}_out $branch $group
         lappend branches $branch
     }
-    set feed [place_new_buffer clk_noc_${strip}_feed BUFx12f_ASAP7_75t_L [dict get $run_x $strip] $strip_y]
+    set feed [place_new_buffer clk_noc_${strip}_feed BUFx12f_ASAP7_75t_L [dict get $run_x $strip] $inner_y]
     connect_new_net clk_noc_${strip}_feed_out $feed $branches
     dict set strip_feeds $strip $feed
 }
 
-set root [place_new_buffer clk_noc_root BUFx16f_ASAP7_75t_L $noc_pin_x \
-    [lindex [[dict get $strip_feeds north] getLocation] 1]]
+set root [place_new_buffer clk_noc_root BUFx16f_ASAP7_75t_L $noc_pin_x [dict get $strip_inner_y north]]
 [$root findITerm A] connect $noc_net
 set turns {}
 foreach strip {north south} {
@@ -229,8 +258,10 @@ foreach strip {north south} {
     lappend turns $turn
 }
 connect_new_net clk_noc_trunk $root $turns
-puts [format "clk_noc trunk: %d upper buffers replaced, %d leaf buffers, channel at %.2f um" \
-    [llength $noc_upper] [llength $noc_leaves] [expr {$channel_y / double($dbu)}]]
+puts [format "clk_noc trunk: %d upper buffers replaced, %d leaf buffers, channel at %.2f um, runs at x %.2f, %.2f and %.2f um, strips' inner rows at y %.2f and %.2f um" \
+    [llength $noc_upper] [llength $noc_leaves] [expr {$channel_y / double($dbu)}] \
+    [expr {[dict get $run_x north] / double($dbu)}] [expr {$noc_pin_x / double($dbu)}] [expr {[dict get $run_x south] / double($dbu)}] \
+    [expr {[dict get $strip_inner_y north] / double($dbu)}] [expr {[dict get $strip_inner_y south] / double($dbu)}]]
 
 # clk_core root at its pin
 # The tree builder's root stands at the middle of the core, so the port net ran 62 um from the pin and its pins
