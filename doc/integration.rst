@@ -3,7 +3,7 @@ Integration notes
 
 The chip holds eight range partitioners, one per DIMM. Each is placed as a hard block of 127.818 by 204.660 um with rows entering on its west edge and writes, descriptors and free pages leaving or entering on its east edge. The merge engine's read-return bus passes through the block from its north edge to its south edge, so blocks and the bus can be stacked in one column without routing the bus around them.
 
-The block is not signed off. The figures on this page come from the final database of runs/022 (SIGNOFF OPEN, six pins over the 120 ps transition limit at SS) unless another run or command is named; they were not yet taken again from a later run. The last complete sign-off run is runs/028 (SIGNOFF OPEN, 28 checks pass, six pins over 120 ps at SS): its mean clock arrivals in the functional mode, as the sign-off command gives them, are 363.4 ps on ``clk_core`` and 223.9 ps on ``clk_noc`` at SS, 268.2 and 177.3 ps at TT and 214.1 and 150.1 ps at FF, its port skew 28.7 ps, its static drop 1.10%, and its views pass their read-back checks with the SS model within 1.2 ps of the flat block (runs/028). Its grade report is runs/028-grade-report.rst. No release run has been made.
+The block is not signed off. The figures on this page come from the final database of runs/022 (SIGNOFF OPEN, six pins over the 120 ps transition limit at SS) unless another run or command is named; they were not yet taken again from a later run. The last complete sign-off run is runs/030 (SIGNOFF FAIL, 27 checks pass; two pins of one net over 120 ps at SS, and two DRC markers at the ends of a clk_noc trunk wire): its mean clock arrivals in the functional mode, as the sign-off command gives them, are 363.7 ps on ``clk_core`` and 202.2 ps on ``clk_noc`` at SS, 268.6 and 157.2 ps at TT and 214.5 and 131.4 ps at FF, its port skew 33.5 ps, and its static drop 1.10% (runs/030). Its grade report is runs/030-grade-report.rst. The views were last built and read back on runs/028's database (the SS model within 1.2 ps of the flat block). No release run has been made.
 
 Views
 -----
@@ -182,7 +182,7 @@ The insertion delay is the latency from the clock pin to the register clock pins
 
 The chip's tree must reach the block's clock pin earlier than the registers that talk to the block by the mean insertion delay of the corner, or the difference comes out of the port budgets. The latest clk_core register belongs to the pipeline control, which holds the hold register and its copies. The two clk_noc stages lie 180 um apart at the north and south edges, which makes most of that clock's spread.
 
-The clock pins were timed behind a ``BUFx4_ASAP7_75t_L`` driver, which gives 76.4 ps on ``clk_core`` and 83.1 ps on ``clk_noc`` at SS (``make own-checks``, runs/022), above the specification's 70 ps limit on clock pins. The integrating level must drive each clock pin with a stronger buffer close to the pin. The reworked clock stage (runs/025) puts a BUFx16f root beside each clock pin, so that the port net is a few microns long. Its routed figures are not measured yet.
+The clock pins were timed behind a ``BUFx4_ASAP7_75t_L`` driver, which gives 76.4 ps on ``clk_core`` and 83.1 ps on ``clk_noc`` at SS (``make own-checks``, runs/022), above the specification's 70 ps limit on clock pins. The integrating level must drive each clock pin with a stronger buffer close to the pin. The reworked clock stage (runs/025) puts a BUFx16f root beside each clock pin, so that the port net is short (10.4 um on M7 for ``clk_noc``, whose root stands inside the north strip, runs/030). On the final database of runs/030 every clock pin of the block, the roots' inputs included, is within 70 ps at SS and FF behind that driver, apart from the two clk_noc turn buffers (73.7 ps; ``make own-checks``).
 
 Port budgets
 ------------

@@ -30,3 +30,6 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 026,2026-12-25,route (detailed) of a clean-clone run; ECO running at landing,clean clone of 74a7305 (eco and patch of 42fd137),-4.6,-4.6,-21.3,0,0,,,3740,"route stage 0 violations after 32 iterations (113 min); its routed database before the ECO stage, extracted, SS without aging or OCV: 6 clock pins over 70 ps (3 on the leaf the ECO splits, 3 on the clk_noc trunk at up to 95.7 ps), clock wire below M6 510.9 um (1928.3 in runs/022), 112 data pins over 120 ps before the ECO repair; attempts 1 to 3 stopped (DPL-0036 in the channel, global placement diverged with the clock pins on M6 and M7)"
 027,2026-12-25,signoff (make signoff from a clean clone),clean clone of 156445b,8.7,,5.5,0,0,,58.5,3740,"SIGNOFF FAIL: the clk_noc feed and branch nets were named like their buffers (yosys stops, ten nets without parasitics) and global_connect skipped the dont_touch trunk buffers (grid); electrical 3 pins at SS (135.9 ps); own checks: clock slew pass (trunk parasitics incomplete), clock wire below M6 487.9 um; M5 adjustment out: 23 bus nets over 120 um of guides against 176"
 028,2026-12-25,signoff (make signoff from a clean clone),clean clone of 657d021 (939b848 from the patch stage),2.5,,6.4,0,0,6300.6,58.5,3740,"SIGNOFF OPEN, 28 checks pass; electrical 6 pins at SS (193.2 ps at place14290/A; clk_noc turn inputs 126.6 ps, trunk on M5); own checks: clock slew 2 pins at SS and FF, clock wire below M6 227.9 um (widened guides); route stage 0 violations after 9 iterations in 60 min"
+029,2026-12-26,route (detailed) of a clean-clone run stopped in its ECO stage; patch-round trials on runs/028's databases,clean clone of 7670d6d (trials: runs/028's patch database),13.2,,7.4,0,0,,,3740,"route stage 0 violations after 10 iterations (50 min); clk_noc root's run and north run on M5 (root among the noc_rd_in wires, north run beside a VDD strap), south run on M7; patch rounds on runs/028: 4 data pins over 120 ps, then 1, then 0"
+030,2026-12-26,signoff (make signoff from a clean clone),clean clone of 181caf9,17.1,,5.0,0,2,6319.6,58.6,3739,"SIGNOFF FAIL, 27 checks pass; drc 2 markers of M6.W.3 (the trunk's double width); electrical 2 pins at SS (137.7 ps, one net); own checks: clock slew 2 pins (73.7 ps, trunk on M5 after the ECO's reroute), clock wire below M6 203.8 um; route stage trunk on M7"
+031,2026-12-26,route (detailed) trial of M7 clock guides two cells wider,runs/030's clock-stage database at 6 threads,,,,0,0,,,3739,"clock wire below M6 after the route stage 125.9 um against 184.8 um in runs/030's route stage; on M5 under the M7 straps 15.6 um against 68.0 um"
