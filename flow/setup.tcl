@@ -135,9 +135,10 @@ proc read_routed_parasitics {database spef_file log_file} {
 
 # Slew repair on a routed block's extracted wires, for the ECO and patch stages. The bus nets, kept from every
 # earlier repair, are free for it, and the test inputs are free of their case analysis so that the shift paths
-# are repaired too. A repair buffer on a net that crosses the macros or the bus band can be legalized up to
-# 1,500 sites from where the repair put it, so that it drives a longer wire than the repair reckoned with: the
-# four data pins over 120 ps at SS in runs/028 were all behind BUFx3 repair buffers driving 46 to 95 um.
+# are repaired too. A repair buffer on a net that crosses the macros or the bus band can be legalized tens of
+# microns from where the repair put it (up to 48.6 um, runs/029), so that it drives a longer wire than the
+# repair reckoned with: the four data pins over 120 ps at SS in runs/028 were all behind BUFx3 repair buffers
+# driving 46 to 95 um.
 # Buffers weaker than the bus repeater's BUFx6f are therefore left out of this repair. OpenROAD only.
 proc repair_routed_slew {} {
     set bus_nets {}
@@ -162,7 +163,9 @@ proc repair_routed_slew {} {
 # New and resized cells of a repair on a routed block are legalized around the cells that it left alone, which
 # stay locked so that their routed wires stay on their pins: a trial on the routed database of run 011 moved
 # 26,335 nets without the locks. Cells placed FIRM keep that status. New buffers on nets that cross the bus band
-# or the macros can start 40 um from the nearest free site. OpenROAD only.
+# or the macros can start tens of microns from the nearest free site, so the displacement is left unbounded: the
+# placer reads the bound in microns (DPL-0005: 27,777 sites and 370 rows), which is more than the die. OpenROAD
+# only.
 proc legalize_around {kept} {
     set locked {}
     foreach inst $kept {
@@ -285,10 +288,13 @@ proc global_route_with_clock_layers {congestion_report} {
             # A guide is one global-routing cell wide. Where that cell lies on a supply strap of M6 or M7, no
             # track of it keeps the wide strap's spacing along a run, and the detailed router laid such runs
             # on M5 (93.6 um of clknet_0_u_tree_flops.splitter_node[1].load_clock under the M7 strap at
-            # x 14 um, runs/027). A guide on the clock layers is therefore one cell wider on each side.
+            # x 14 um, runs/027). A guide on the clock layers is therefore wider on each side: one cell on M6,
+            # whose supply pair spans 0.67 um, and two on M7, whose pair spans 1.31 um, about 2.3 cells. With
+            # one cell on M7, 68.0 um of the route stage's clock wire still lay on M5 under the M7 straps; with
+            # two, 15.6 um (runs/031).
             if {[$layer getRoutingLevel] >= $lowest_clock_level} {
                 if {[$layer getDirection] eq "VERTICAL"} {
-                    set width [expr {$x1 - $x0}]
+                    set width [expr {2 * ($x1 - $x0)}]
                     set x0 [expr {max([$die xMin], $x0 - $width)}]
                     set x1 [expr {min([$die xMax], $x1 + $width)}]
                 } else {
