@@ -540,18 +540,21 @@ check_placement -verbose
 
 # The trunk's runs are about 100 um on M7, which the crossing bus uses as well: routed at the default width
 # between bus bits they took 14 to 21 fF of coupling, and the turn buffers' inputs saw 95.7 ps at SS (runs/026).
-# Double width and spacing on the clock layers halve their resistance and keep the bus one track further away.
+# A wider wire on the clock layers cuts their resistance, and double spacing keeps the bus one track further
+# away. The width is three times the minimum: the deck's W.3 rules forbid an M6 or M7 wire whose width is an
+# even multiple of the layer's minimum, and the double width of runs/029 and runs/030 broke M6.W.3 at the ends
+# of the south feed's wire (runs/030).
 set tech [ord::get_db_tech]
 set trunk_widths {}
 set trunk_spacings {}
 foreach layer_name {M6 M7} {
     set layer [$tech findLayer $layer_name]
-    lappend trunk_widths $layer_name [ord::dbu_to_microns [expr {2 * [$layer getWidth]}]]
+    lappend trunk_widths $layer_name [ord::dbu_to_microns [expr {3 * [$layer getWidth]}]]
     lappend trunk_spacings $layer_name [ord::dbu_to_microns [expr {2 * [$layer getSpacing]}]]
 }
-create_ndr -name clk_noc_trunk_2w2s -width $trunk_widths -spacing $trunk_spacings
+create_ndr -name clk_noc_trunk_3w2s -width $trunk_widths -spacing $trunk_spacings
 foreach net_name {clk_noc_trunk clk_noc_north_run clk_noc_south_run clk_noc_north_feed_out clk_noc_south_feed_out} {
-    assign_ndr -ndr clk_noc_trunk_2w2s -net $net_name
+    assign_ndr -ndr clk_noc_trunk_3w2s -net $net_name
 }
 
 # The clk_noc trunk keeps its places and sizes from here on. Its turn buffers stand in the repeater channel's

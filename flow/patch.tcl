@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_routed_slew
+buffer_slow_drivers
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 2
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]

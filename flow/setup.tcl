@@ -160,6 +160,65 @@ proc repair_routed_slew {} {
     }
 }
 
+# Pins that the slew repair leaves over the limit on the extracted wires. repair_design judges a net by its own
+# wire estimate, which held 35 um of buffered_row[36] behind an AO21x2 within the limit where the extraction read
+# 120.5 ps at the driver and 137.7 ps at its one load; three patch rounds left that net as it was (runs/030).
+# Each such net whose driver is a cell weaker than BUFx6f gets a BUFx6f beside the driver, which then drives
+# all the net's loads. A pin on a net that this cannot mend is listed. Returns the number of buffers.
+# OpenROAD only.
+proc buffer_slow_drivers {} {
+    set block [ord::get_db_block]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::teeStringEnd]
+    set nets {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match pin_name]} {
+            continue
+        }
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            puts "slow driver: no pin $pin_name in the database"
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+    }
+    set strong {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    set inserted 0
+    foreach net $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads "[[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]"
+            }
+        }
+        if {$driver eq "" || [[$driver getInst] isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+            puts "slow driver: [$net getName] is not mended (no cell driver, or a clock or fixed cell)"
+            continue
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[lsearch -exact $strong [lindex [split $master _] 0]] >= 0} {
+            puts "slow driver: [$net getName] is not mended ($master drives it)"
+            continue
+        }
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name slow_driver \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        $net setDoNotTouch $kept
+        puts "slow driver: BUFx6f beside [[$driver getInst] getName] ($master) for [llength $loads] loads of [$net getName]"
+        incr inserted
+    }
+    return $inserted
+}
+
 # New and resized cells of a repair on a routed block are legalized around the cells that it left alone, which
 # stay locked so that their routed wires stay on their pins: a trial on the routed database of run 011 moved
 # 26,335 nets without the locks. Cells placed FIRM keep that status. New buffers on nets that cross the bus band
