@@ -135,9 +135,10 @@ proc read_routed_parasitics {database spef_file log_file} {
 
 # Slew repair on a routed block's extracted wires, for the ECO and patch stages. The bus nets, kept from every
 # earlier repair, are free for it, and the test inputs are free of their case analysis so that the shift paths
-# are repaired too. A repair buffer on a net that crosses the macros or the bus band can be legalized up to
-# 1,500 sites from where the repair put it, so that it drives a longer wire than the repair reckoned with: the
-# four data pins over 120 ps at SS in runs/028 were all behind BUFx3 repair buffers driving 46 to 95 um.
+# are repaired too. A repair buffer on a net that crosses the macros or the bus band can be legalized tens of
+# microns from where the repair put it (up to 48.6 um, runs/029), so that it drives a longer wire than the
+# repair reckoned with: the four data pins over 120 ps at SS in runs/028 were all behind BUFx3 repair buffers
+# driving 46 to 95 um.
 # Buffers weaker than the bus repeater's BUFx6f are therefore left out of this repair. OpenROAD only.
 proc repair_routed_slew {} {
     set bus_nets {}
@@ -159,10 +160,71 @@ proc repair_routed_slew {} {
     }
 }
 
+# Pins that the slew repair leaves over the limit on the extracted wires. repair_design judges a net by its own
+# wire estimate, which held 35 um of buffered_row[36] behind an AO21x2 within the limit where the extraction read
+# 120.5 ps at the driver and 137.7 ps at its one load; three patch rounds left that net as it was (runs/030).
+# Each such net whose driver is a cell weaker than BUFx6f gets a BUFx6f beside the driver, which then drives
+# all the net's loads. A pin on a net that this cannot mend is listed. Returns the number of buffers.
+# OpenROAD only.
+proc buffer_slow_drivers {} {
+    set block [ord::get_db_block]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::teeStringEnd]
+    set nets {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match pin_name]} {
+            continue
+        }
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            puts "slow driver: no pin $pin_name in the database"
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+    }
+    set strong {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    set inserted 0
+    foreach net $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads "[[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]"
+            }
+        }
+        if {$driver eq "" || [[$driver getInst] isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+            puts "slow driver: [$net getName] is not mended (no cell driver, or a clock or fixed cell)"
+            continue
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[lsearch -exact $strong [lindex [split $master _] 0]] >= 0} {
+            puts "slow driver: [$net getName] is not mended ($master drives it)"
+            continue
+        }
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name slow_driver \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        $net setDoNotTouch $kept
+        puts "slow driver: BUFx6f beside [[$driver getInst] getName] ($master) for [llength $loads] loads of [$net getName]"
+        incr inserted
+    }
+    return $inserted
+}
+
 # New and resized cells of a repair on a routed block are legalized around the cells that it left alone, which
 # stay locked so that their routed wires stay on their pins: a trial on the routed database of run 011 moved
 # 26,335 nets without the locks. Cells placed FIRM keep that status. New buffers on nets that cross the bus band
-# or the macros can start 40 um from the nearest free site. OpenROAD only.
+# or the macros can start tens of microns from the nearest free site, so the displacement is left unbounded: the
+# placer reads the bound in microns (DPL-0005: 27,777 sites and 370 rows), which is more than the die. OpenROAD
+# only.
 proc legalize_around {kept} {
     set locked {}
     foreach inst $kept {
@@ -285,10 +347,13 @@ proc global_route_with_clock_layers {congestion_report} {
             # A guide is one global-routing cell wide. Where that cell lies on a supply strap of M6 or M7, no
             # track of it keeps the wide strap's spacing along a run, and the detailed router laid such runs
             # on M5 (93.6 um of clknet_0_u_tree_flops.splitter_node[1].load_clock under the M7 strap at
-            # x 14 um, runs/027). A guide on the clock layers is therefore one cell wider on each side.
+            # x 14 um, runs/027). A guide on the clock layers is therefore wider on each side: one cell on M6,
+            # whose supply pair spans 0.67 um, and two on M7, whose pair spans 1.31 um, about 2.3 cells. With
+            # one cell on M7, 68.0 um of the route stage's clock wire still lay on M5 under the M7 straps; with
+            # two, 15.6 um (runs/031).
             if {[$layer getRoutingLevel] >= $lowest_clock_level} {
                 if {[$layer getDirection] eq "VERTICAL"} {
-                    set width [expr {$x1 - $x0}]
+                    set width [expr {2 * ($x1 - $x0)}]
                     set x0 [expr {max([$die xMin], $x0 - $width)}]
                     set x1 [expr {min([$die xMax], $x1 + $width)}]
                 } else {
