@@ -144,7 +144,7 @@ Registers that share an enable are clocked through ``rp_clock_gate``, an integra
 
 clk_core enters at the middle of the west edge. Its tree above the leaf buffers is routed on M6 and M7 only, and the leaf nets use the lower layers. The 65 clock gates are ICGx4 cells in the layout (the RTL names ICGx1, which the flow upsizes), each fed by a buffer of its own, so that the net above every gate counts as a tree net for the router. The tree builder balances the gates' subtrees only coarsely, so the clock stage then brings the mean arrival of each gate's registers, and of each leaf net of the free tree, to the latest large group's mean by buffers ahead of the gate. The row input registers are brought 45 ps ahead of that target, inside the 50 ps port skew limit, since their inputs may change at the mean clock arrival and any latency past it is paid in hold buffers at the west edge. Scan chains follow the gates (all registers of one gate in a row), so that most shift paths share the clock path down to their gate. The SRAM clock pins are hung on the register tree after the tree is built, at points chosen by the setup room of their input paths, which cuts the hold buffers at about 1,500 SRAM input pins. Each clock pin drives a root buffer (BUFx16f) beside it, so that the port net is a few microns long. The pins stand on M4 (clk_core) and M5 (clk_noc) among the signal pins. On the clock layers, M6 and M7, the global placement of the same netlist ended 19% longer and threw cells across the die in its last iterations (runs/026), so they stay there. The row input registers' gate is fed from the clk_core root itself, so that the balance can delay it to 45 ps ahead of the target rather than leave it wherever the tree puts it. Each buffer of both trees is sized for its loads before the balance, one step at a time until its loads see at most 50 ps in the placement estimate, which gives the routed pins room under the 70 ps limit. The SRAM clock buffers end as BUFx8, against BUFx4 before, whose outputs into the macros' 25 fF clock pins read 85 to 88 ps. The clock stage reports its worst clock pin slew at SS.
 
-clk_noc enters at the middle of the north edge and serves only the two bus strips, 190 um apart. Its tree above the leaf buffers is designed from the floorplan and replaces the tree builder's levels. The root drives a run on M7 down to the repeater channel in the middle of the core, where two buffers send equal runs back north and on south to a feed near the middle of each strip. Each feed drives four branch buffers along its strip, and each branch the leaf buffers nearest to it. Every net of this trunk has one or two loads and at most about 100 um of wire, and both strips are reached through the same cells and the same lengths of wire, so they are matched by construction. The trunk's runs and the feeds are routed at double width and spacing on M6 and M7: at the default width the runs lay between bus bits on M7 and took 14 to 21 fF of coupling, and the turn buffers' inputs saw 95.7 ps at SS (runs/026). A run at double width and spacing finds no M7 where the bus wires join a strip's registers to the pins, every other M7 track, above the north strip's registers and below the south strip's; a root placed there, at the pin's side of the north strip, had its whole run laid on M5 at the default width (126.6 ps at the turn buffers' inputs, runs/028), and so had a run beside an M7 strap (runs/029). The root, the feeds and the branch buffers therefore stand four rows inside each strip's registers, on the channel side, and the three runs take columns of their own: the root's at the pin (x 63.9 um), and each turn buffer's with its feed half way between the pin and the nearest M7 strap on its side (x 61.05 um for the north run, 65.79 um for the south run), found by query. In the route stage of runs/030 all three runs and both feeds were routed on M6 and M7 at double width. In the clock stage's estimate the strips' mean arrivals are 0.3 ps apart (203.8 and 203.5 ps). A remaining difference over 8 ps would be taken out by delay buffers ahead of the earlier strip's feed.
+clk_noc enters at the middle of the north edge and serves only the two bus strips, 190 um apart. Its tree above the leaf buffers is designed from the floorplan and replaces the tree builder's levels. The root drives a run on M7 down to the repeater channel in the middle of the core, where two buffers send equal runs back north and on south to a feed near the middle of each strip. Each feed drives four branch buffers along its strip, and each branch the leaf buffers nearest to it. Every net of this trunk has one or two loads and at most about 100 um of wire, and both strips are reached through the same cells and the same lengths of wire, so they are matched by construction. The trunk's runs and the feeds are routed on M6 and M7 at three times the minimum width and double spacing: at the default width the runs lay between bus bits on M7 and took 14 to 21 fF of coupling, and the turn buffers' inputs saw 95.7 ps at SS (runs/026); double width, which runs/026 to runs/030 used, gives a wire 64 nm wide, an even multiple of the 32 nm minimum, which the deck's M6.W.3 and M7.W.3 forbid (two markers at a wire's ends in runs/030). A run at double width and spacing finds no M7 where the bus wires join a strip's registers to the pins, every other M7 track, above the north strip's registers and below the south strip's; a root placed there, at the pin's side of the north strip, had its whole run laid on M5 at the default width (126.6 ps at the turn buffers' inputs, runs/028), and so had a run beside an M7 strap (runs/029). The root, the feeds and the branch buffers therefore stand four rows inside each strip's registers, on the channel side, and the three runs take columns of their own: the root's at the pin (x 63.9 um), and each turn buffer's with its feed half way between the pin and the nearest M7 strap on its side (x 61.05 um for the north run, 65.79 um for the south run), found by query. In the route stage of runs/030 all three runs and both feeds were routed on M6 and M7 at double width; the ECO stage, which then routed every net again, laid the root's run on M5 at the default width (90.0 um, turn inputs 73.7 ps at SS), so the ECO stage now keeps the trunk's wires from the route stage (not yet run end to end). In the clock stage's estimate the strips' mean arrivals are 0.3 ps apart (203.8 and 203.5 ps). A remaining difference over 8 ps would be taken out by delay buffers ahead of the earlier strip's feed.
 
 Resets
 ------
@@ -284,7 +284,7 @@ Row and write pins are ordered by bit along the middle band of the west and east
 Crossing bus
 ~~~~~~~~~~~~
 
-The bus runs down the middle of the core on M7, across the row path on M4 and M6 at right angles. Its 576 pins stand on every other M7 track (128 nm), so the band is about 74 um wide and keeps room for the M7 supply straps and the global router's reserve. At one track a bit (a band of 37 um) the router moved about 90 bits to M5. An unbuffered M5 wire of 187 um has about 60 ps of Elmore delay and 132 ps of slew, over the 120 ps limit, and the global router lays a long run on the lowest vertical layer with room, which over the macros is M5. Each bit therefore has a BUFx6f repeater at mid-span, in a channel of standard-cell rows between the row buffer's upper and lower halves (6.24 um between the macros, eight rows inside their halos). The repeaters stand under their pins in five rows of the channel, bit i in row i mod 5, which leaves each repeater 0.64 um and keeps three rows for the clk_noc trunk and for the repair buffers of the nets that cross the row buffer. Six rows of BUFx10 would have been 10 ps faster behind the repeaters, but the route stage's repair buffers then no longer fitted the channel. Each half of a bit is a run of about 98 um. Routed with its neighbours on adjacent tracks of the band, such a run reads about 100 ps of slew at SS, most of it from the wire and its coupling. The global router lays about half of the band's wire on M5 over the macros and half on M7. Taking 90% of M5's capacity there, to keep the bus on M7, whose resistance per micron is two thirds of M5's, made the router send bits round the row buffer instead: 176 bus nets had over 120 um of guides against 23 without it, some routed runs reached 196 to 224 ps, and the detailed router needed 32 iterations at the row buffer's west edge (runs/026, runs/027). The bus nets are kept from the repairs of the placement, clock and route stages and freed for the ECO and patch stages' slew repair on the extracted wires. Left to the router alone, some runs reached 196 ps at SS. A repair buffer on a run finds a site only in the channel or the strips, so these repairs can also leave a run slow (151 ps behind ``wire25554`` in runs/022; in runs/028 the four data pins over the limit were all behind BUFx3 repair buffers driving 46 to 95 um). The slew repairs on routed wires therefore use no buffer weaker than the repeater's BUFx6f, and the patch stage runs twice, the second round on the first round's extracted wires. The two register stages sit in strips of 11 rows near the north and south edges, bit i under its pin. Apart from the repeater channel, no cells are placed where the bus crosses the row buffer. The M7 straps cross the band at their normal pitch and take about 15% of its tracks.
+The bus runs down the middle of the core on M7, across the row path on M4 and M6 at right angles. Its 576 pins stand on every other M7 track (128 nm), so the band is about 74 um wide and keeps room for the M7 supply straps and the global router's reserve. At one track a bit (a band of 37 um) the router moved about 90 bits to M5. An unbuffered M5 wire of 187 um has about 60 ps of Elmore delay and 132 ps of slew, over the 120 ps limit, and the global router lays a long run on the lowest vertical layer with room, which over the macros is M5. Each bit therefore has a BUFx6f repeater at mid-span, in a channel of standard-cell rows between the row buffer's upper and lower halves (6.24 um between the macros, eight rows inside their halos). The repeaters stand under their pins in five rows of the channel, bit i in row i mod 5, which leaves each repeater 0.64 um and keeps three rows for the clk_noc trunk and for the repair buffers of the nets that cross the row buffer. Six rows of BUFx10 would have been 10 ps faster behind the repeaters, but the route stage's repair buffers then no longer fitted the channel. Each half of a bit is a run of about 98 um. Routed with its neighbours on adjacent tracks of the band, such a run reads about 100 ps of slew at SS, most of it from the wire and its coupling. The global router lays about half of the band's wire on M5 over the macros and half on M7. Taking 90% of M5's capacity there, to keep the bus on M7, whose resistance per micron is two thirds of M5's, made the router send bits round the row buffer instead: 176 bus nets had over 120 um of guides against 23 without it, some routed runs reached 196 to 224 ps, and the detailed router needed 32 iterations at the row buffer's west edge (runs/026, runs/027). The bus nets are kept from the repairs of the placement, clock and route stages and freed for the ECO and patch stages' slew repair on the extracted wires. Left to the router alone, some runs reached 196 ps at SS. A repair buffer on a run finds a site only in the channel or the strips, so these repairs can also leave a run slow (151 ps behind ``wire25554`` in runs/022; in runs/028 the four data pins over the limit were all behind BUFx3 repair buffers driving 46 to 95 um). The slew repairs on routed wires therefore use no buffer weaker than the repeater's BUFx6f, and the patch stage runs three rounds, each on the extracted wires of the round before (runs/030: 37 pins over 120 ps after the ECO's route, 2 after the patch). repair_design judges a net by its own wire estimate and left one net of 35 um behind an AO21x2 at 137.7 ps through all three rounds (runs/030); a net still over the limit whose driver is weaker than BUFx6f therefore gets a BUFx6f beside its driver (tried on runs/030's database in runs/032). The two register stages sit in strips of 11 rows near the north and south edges, bit i under its pin. Apart from the repeater channel, no cells are placed where the bus crosses the row buffer. The M7 straps cross the band at their normal pitch and take about 15% of its tracks.
 
 Macro halos and channels leave every standard-cell row either abutting nothing or wide enough for a tap cell within 30 um of every cell.
 

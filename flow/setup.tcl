@@ -141,13 +141,7 @@ proc read_routed_parasitics {database spef_file log_file} {
 # driving 46 to 95 um.
 # Buffers weaker than the bus repeater's BUFx6f are therefore left out of this repair. OpenROAD only.
 proc repair_routed_slew {} {
-    set bus_nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isDoNotTouch]} {
-            $net setDoNotTouch 0
-            lappend bus_nets $net
-        }
-    }
+    set bus_nets [lift_dont_touch [[ord::get_db_block] getNets]]
     set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L}]
     set_dont_use $weak_buffers
     set test_inputs [get_ports {scan_en scan_mode}]
@@ -155,9 +149,7 @@ proc repair_routed_slew {} {
     repair_design -slew_margin 10
     set_case_analysis 0 $test_inputs
     unset_dont_use $weak_buffers
-    foreach net $bus_nets {
-        $net setDoNotTouch 1
-    }
+    restore_dont_touch $bus_nets
 }
 
 # Pins that the slew repair leaves over the limit on the extracted wires. repair_design judges a net by its own
@@ -274,16 +266,26 @@ proc route_repaired {stage_dir attempts} {
 # clk_noc trunk's 13 buffers, so marked in the clock stage, reached sign-off with their supply pins on no net
 # (runs/027): the mark is lifted for the call. OpenROAD only.
 proc connect_supplies {} {
-    set marked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst isDoNotTouch]} {
-            $inst setDoNotTouch 0
-            lappend marked $inst
+    set marked [lift_dont_touch [[ord::get_db_block] getInsts]]
+    global_connect
+    restore_dont_touch $marked
+}
+
+# The dont_touch mark of nets or cells is lifted for a repair or a connection and set again after it: the first
+# returns the objects that had the mark. OpenROAD only.
+proc lift_dont_touch {objects} {
+    set lifted {}
+    foreach object $objects {
+        if {[$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend lifted $object
         }
     }
-    global_connect
-    foreach inst $marked {
-        $inst setDoNotTouch 1
+    return $lifted
+}
+proc restore_dont_touch {objects} {
+    foreach object $objects {
+        $object setDoNotTouch 1
     }
 }
 

@@ -33,3 +33,4 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 029,2026-12-26,route (detailed) of a clean-clone run stopped in its ECO stage; patch-round trials on runs/028's databases,clean clone of 7670d6d (trials: runs/028's patch database),13.2,,7.4,0,0,,,3740,"route stage 0 violations after 10 iterations (50 min); clk_noc root's run and north run on M5 (root among the noc_rd_in wires, north run beside a VDD strap), south run on M7; patch rounds on runs/028: 4 data pins over 120 ps, then 1, then 0"
 030,2026-12-26,signoff (make signoff from a clean clone),clean clone of 181caf9,17.1,,5.0,0,2,6319.6,58.6,3739,"SIGNOFF FAIL, 27 checks pass; drc 2 markers of M6.W.3 (the trunk's double width); electrical 2 pins at SS (137.7 ps, one net); own checks: clock slew 2 pins (73.7 ps, trunk on M5 after the ECO's reroute), clock wire below M6 203.8 um; route stage trunk on M7"
 031,2026-12-26,route (detailed) trial of M7 clock guides two cells wider,runs/030's clock-stage database at 6 threads,,,,0,0,,,3739,"clock wire below M6 after the route stage 125.9 um against 184.8 um in runs/030's route stage; on M5 under the M7 straps 15.6 um against 68.0 um"
+032,2026-12-26,signoff (trial on runs/030's databases: fourth patch round with a buffer beside the slow driver; the trunk's nets routed again at three times the minimum width),runs/030's patch3 database at 6 threads,,,,0,0,,,3739,"every sign-off check passes on the design (electrical and drc only ask to remove their pending rows; lock not applicable in the trial folder); own checks: clock-tree pin slew pass (65.6 ps), clock wire below M6 214.4 um (south run on M5)"

@@ -2,7 +2,7 @@
 
 The range partitioner is one block of a sort offload accelerator. It takes one 64-byte row per cycle at 1.0 GHz on an AXI4-Stream, finds each row's bucket in a 256-bucket splitter tree on a 64-bit key, and writes the row into its bucket's open 4 KB page, posting a descriptor for each closed page. A 576-bit read-return bus on a second clock passes through it from north to south. The block is one flat level on ASAP7 with nine SRAM macros, closed at SS, 0.63 V, 100 C with 5% OCV and a 4% end-of-life aging derate.
 
-**Status: not signed off.** The last complete sign-off run is runs/030: `make signoff` from a clean clone of commit 181caf9, run end to end without a change to the clone, SIGNOFF FAIL with 27 checks passing. `electrical` is open with 2 pins over the 120 ps transition limit at SS, both on one net (`buffered_row[36]`, 137.7 ps at its load), and `drc` fails on 2 markers of M6.W.3 at the ends of a clk_noc trunk wire: the trunk's non-default rule of double width gives wires 64 nm wide, an even multiple of the minimum width, which the deck forbids. Of the project's own checks, the SLVT share, the four-state checks of RTL and netlist and the scan shift simulation pass; the clock-tree pin slew fails on the 2 clk_noc turn buffers (73.7 ps against 70 ps; 126.6 ps in runs/028) and the clock wire below M6 on 203.8 um, 90.0 um of it the trunk's root run, which the route stage had laid on M7 and the ECO stage's reroute of the whole block laid on M5. Setup is +17.1 ps at SS with aging (runs/028: +2.5 ps) and hold +5.0 ps. The grade report of that database is runs/030-grade-report.rst. Release 1.0 is not made, since the block is not signed off; no release run was made from runs/030. The head's flow adds fixes for each open class that have not been run end to end (see "Closed and open").
+**Status: not signed off.** The last complete sign-off run is runs/030: `make signoff` from a clean clone of commit 181caf9, run end to end without a change to the clone, SIGNOFF FAIL with 27 checks passing. `electrical` is open with 2 pins over the 120 ps transition limit at SS, both on one net (`buffered_row[36]`, 137.7 ps at its load), and `drc` fails on 2 markers of M6.W.3 at the ends of a clk_noc trunk wire: the trunk's non-default rule of double width gives wires 64 nm wide, an even multiple of the minimum width, which the deck forbids. Of the project's own checks, the SLVT share, the four-state checks of RTL and netlist and the scan shift simulation pass; the clock-tree pin slew fails on the 2 clk_noc turn buffers (73.7 ps against 70 ps; 126.6 ps in runs/028) and the clock wire below M6 on 203.8 um, 90.0 um of it the trunk's root run, which the route stage had laid on M7 and the ECO stage's reroute of the whole block laid on M5. Setup is +17.1 ps at SS with aging (runs/028: +2.5 ps) and hold +5.0 ps. The grade report of that database is runs/030-grade-report.rst. Release 1.0 is not made, since the block is not signed off; no release run was made from runs/030. The head's flow (commits 049564b and 771fc6d after runs/030's 181caf9) adds a fix for each open class, none yet run end to end (see "Closed and open"). A trial on runs/030's databases with two of them, a BUFx6f beside the slow driver and the trunk at three times the minimum width, passes every sign-off check on the design and the clock-tree pin slew (worst 65.6 ps), while the clock wire below M6 stays open at 214.4 um (runs/032); it is a trial by hand on runs/030's third patch round, not a clean run, and no release can be made from it.
 
 ![routed block, cells by unit, filler cells left out](doc/images/routed.png)
 
@@ -41,7 +41,7 @@ Every SRAM figure rests on a typical-only view and is an estimate.
 | RTL, bench, reference model, coverage, mutants | frozen at db66234; pass in CI and in the full sign-off run |
 | constraints for func and shift, grade set-up | written; `sdc`, `constrained` and `exceptions` pass |
 | floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; `placement`, `macros`, `grid` and `ir` pass |
-| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, its root, feeds and branches four rows inside the strips and its three runs in columns of their own between the M7 straps (runs/029; strips 0.3 ps apart in the clock stage's estimate); `clocks` passes (runs/030). Open: the root's run went to M5 in the ECO stage's reroute (turn inputs 73.7 ps against 70 ps), and the double width breaks M6.W.3 and M7.W.3 at wire ends (runs/030). In the head, not yet run end to end: the ECO keeps the trunk's route-stage wires, and the trunk's width is three times the minimum (commit 771fc6d) |
+| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, its root, feeds and branches four rows inside the strips and its three runs in columns of their own between the M7 straps (runs/029; strips 0.3 ps apart in the clock stage's estimate); `clocks` passes (runs/030). Open: the root's run went to M5 in the ECO stage's reroute (turn inputs 73.7 ps against 70 ps), and the double width breaks M6.W.3 and M7.W.3 at wire ends (runs/030). In the head, not yet run end to end: the ECO keeps the trunk's route-stage wires, and the trunk's width is three times the minimum (commit 771fc6d; the width tried in runs/032: no DRC marker, turn inputs within 70 ps) |
 | routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes (runs/025), widened by one cell on each side (runs/028). Route stage 0 violations after 8 iterations in 47 min (runs/030). Open: 203.8 um of clock wire below M6 (runs/030). In the head, not yet run end to end: M7 guides two cells wider, which cut the route stage's clock wire under the M7 straps from 68.0 to 15.6 um (runs/031, commit 049564b) |
 | ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again; the patch stage runs three rounds, each repairing on the extracted wires of the round before and routing only the touched nets, and a round with nothing to repair keeps its wires (runs/029, runs/030: 37 pins over 120 ps after the ECO's route, 2 after the patch). Open: one net whose driver repair_design does not see as slow (runs/030). In the head, not yet run end to end: a BUFx6f beside such a driver (commit 771fc6d, tried in runs/032) |
 | final database, GDS, DEF, netlist, views | built by `make final` and `make views`; the views were last built and read back on the final database of runs/028 (LEF pins by name, edge and layer; both SDCs in a fresh session; the SS model within 1.2 ps of the flat block at SS with the grade set-up). Not built from runs/030 |
