@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/range_partitioner.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check, and closes with one `N passed, N failed` line. It took 9 min 35 s on this machine from a clean clone of commit 181caf9, with an empty HOME (4 passed, 0 failed).
+It runs `signoff run signoff/range_partitioner.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check, and closes with one `N passed, N failed` line. It took 11 min 14 s on this machine from a clean clone of commit 8b0fdeb, with an empty HOME and a route trial running beside it (4 passed, 0 failed); 9 min 35 s for commit 181caf9 alone.
 
 Other targets:
 
