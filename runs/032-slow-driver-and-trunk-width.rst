@@ -42,3 +42,14 @@ What it shows, and what it does not
   at most 4.5 um.
 - The next clean ``make signoff`` runs the head, which has both fixes, the ECO stage that keeps the trunk's
   route-stage wires and the M7 guides two cells wider (runs/031); none of these has run end to end yet.
+
+The ECO stage with the trunk's wires kept
+-----------------------------------------
+
+Beside the trial above, the ECO stage of the head (trunk wires kept, M7 guides two cells wider) ran on a copy
+of runs/030's route database at 6 threads (4,296 s, 14.7 GB): it kept the wires of the trunk's 5 nets and
+routed every other net again, 0 router violations after 13 iterations (17,971, 2,220, 1,413, 273, 113, 78,
+66, 13, 3, 3, 2, 2, 0). The root's run (88.6 um) and the north run (90.6 um) stayed on M7 as the route stage
+laid them, but the detailed router tore up the south run and laid it again on M5 (95.6 um at x 66.9 um). So a
+kept wire is no guarantee: the south run needs the same care as the root's run had (a column clear of the
+bus wires that the reroute lays), and the trial's patch rounds and sign-off were not run.

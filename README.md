@@ -2,7 +2,7 @@
 
 The range partitioner is one block of a sort offload accelerator. It takes one 64-byte row per cycle at 1.0 GHz on an AXI4-Stream, finds each row's bucket in a 256-bucket splitter tree on a 64-bit key, and writes the row into its bucket's open 4 KB page, posting a descriptor for each closed page. A 576-bit read-return bus on a second clock passes through it from north to south. The block is one flat level on ASAP7 with nine SRAM macros, closed at SS, 0.63 V, 100 C with 5% OCV and a 4% end-of-life aging derate.
 
-**Status: not signed off.** The last complete sign-off run is runs/030: `make signoff` from a clean clone of commit 181caf9, run end to end without a change to the clone, SIGNOFF FAIL with 27 checks passing. `electrical` is open with 2 pins over the 120 ps transition limit at SS, both on one net (`buffered_row[36]`, 137.7 ps at its load), and `drc` fails on 2 markers of M6.W.3 at the ends of a clk_noc trunk wire: the trunk's non-default rule of double width gives wires 64 nm wide, an even multiple of the minimum width, which the deck forbids. Of the project's own checks, the SLVT share, the four-state checks of RTL and netlist and the scan shift simulation pass; the clock-tree pin slew fails on the 2 clk_noc turn buffers (73.7 ps against 70 ps; 126.6 ps in runs/028) and the clock wire below M6 on 203.8 um, 90.0 um of it the trunk's root run, which the route stage had laid on M7 and the ECO stage's reroute of the whole block laid on M5. Setup is +17.1 ps at SS with aging (runs/028: +2.5 ps) and hold +5.0 ps. The grade report of that database is runs/030-grade-report.rst. Release 1.0 is not made, since the block is not signed off; no release run was made from runs/030. The head's flow (commits 049564b and 771fc6d after runs/030's 181caf9) adds a fix for each open class, none yet run end to end (see "Closed and open"). A trial on runs/030's databases with two of them, a BUFx6f beside the slow driver and the trunk at three times the minimum width, passes every sign-off check on the design and the clock-tree pin slew (worst 65.6 ps), while the clock wire below M6 stays open at 214.4 um (runs/032); it is a trial by hand on runs/030's third patch round, not a clean run, and no release can be made from it.
+**Status: not signed off.** The last complete sign-off run is runs/030: `make signoff` from a clean clone of commit 181caf9, run end to end without a change to the clone, SIGNOFF FAIL with 27 checks passing. `electrical` is open with 2 pins over the 120 ps transition limit at SS, both on one net (`buffered_row[36]`, 137.7 ps at its load), and `drc` fails on 2 markers of M6.W.3 at the ends of a clk_noc trunk wire: the trunk's non-default rule of double width gives wires 64 nm wide, an even multiple of the minimum width, which the deck forbids. Of the project's own checks, the SLVT share, the four-state checks of RTL and netlist and the scan shift simulation pass; the clock-tree pin slew fails on the 2 clk_noc turn buffers (73.7 ps against 70 ps; 126.6 ps in runs/028) and the clock wire below M6 on 203.8 um, 90.0 um of it the trunk's root run, which the route stage had laid on M7 and the ECO stage's reroute of the whole block laid on M5. Setup is +17.1 ps at SS with aging (runs/028: +2.5 ps) and hold +5.0 ps. The grade report of that database is runs/030-grade-report.rst. Release 1.0 is not made, since the block is not signed off; no release run was made from runs/030. The head's flow (commits 049564b and 771fc6d after runs/030's 181caf9) adds a fix for each open class, none yet run end to end (see "Closed and open"). A trial on runs/030's databases with two of them, a BUFx6f beside the slow driver and the trunk at three times the minimum width, passes every sign-off check on the design and the clock-tree pin slew (worst 65.6 ps), while the clock wire below M6 stays open at 214.4 um (runs/032); it is a trial by hand on runs/030's third patch round, not a clean run, and no release can be made from it. The ECO stage with the trunk's wires kept, tried on runs/030's route database, kept the root's and north runs on M7 but laid the south run on M5 again (runs/032).
 
 ![routed block, cells by unit, filler cells left out](doc/images/routed.png)
 
