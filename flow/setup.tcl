@@ -262,6 +262,110 @@ proc route_repaired {stage_dir attempts} {
     }
 }
 
+# The shapes of a routed wire, segments by layer and vias by name, each with its box, sorted.
+proc wire_shapes {wire} {
+    set shapes {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set name [expr {[$shape getTechVia] ne "NULL" ? [[$shape getTechVia] getName] : [[$shape getVia] getName]}]
+            } else {
+                set name [[$shape getTechLayer] getName]
+            }
+            lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+# Write a net's routed wire again with the FIXED wire type, shape for shape. The detailed router takes a net
+# whose wire is FIXED as fixed and never rips it up; with the ROUTED type, a kept wire of the clk_noc trunk was
+# torn up in the ECO stage's reroute and laid on M5 (the south run, 95.6 um, runs/032). The wire is decoded op by
+# op and encoded again with the same paths, points, vias, patches, rules and junctions; the shapes before and
+# after must be equal, else the procedure stops with an error. A patch rectangle is read from the wire's shape at
+# that op, relative to the path's last point, as the encoder takes it.
+proc fix_wire {net} {
+    set wire [$net getWire]
+    set before [wire_shapes $wire]
+    set ops {}
+    set x 0
+    set y 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set id [$decoder getJunctionId]
+        switch $op {
+            0 { lappend ops [list path $id [$decoder getLayer]] }
+            1 { lappend ops [list junction $id [$decoder getLayer] [$decoder getJunctionValue]] }
+            2 { lappend ops [list short $id [$decoder getLayer] [$decoder getJunctionValue]] }
+            3 { lappend ops [list vwire $id [$decoder getLayer] [$decoder getJunctionValue]] }
+            4 {
+                lassign [$decoder getPoint] x y
+                lappend ops [list point $id $x $y]
+            }
+            5 {
+                lassign [$decoder getPoint_ext] x y extension
+                lappend ops [list point_ext $id $x $y $extension]
+            }
+            6 { lappend ops [list via $id [$decoder getVia]] }
+            7 { lappend ops [list tech_via $id [$decoder getTechVia]] }
+            8 {
+                set shape [$wire getShape $id]
+                lappend ops [list rect $id [expr {[$shape xMin] - $x}] [expr {[$shape yMin] - $y}] \
+                    [expr {[$shape xMax] - $x}] [expr {[$shape yMax] - $y}]]
+            }
+            9 { lappend ops [list iterm $id [$decoder getITerm]] }
+            10 { lappend ops [list bterm $id [$decoder getBTerm]] }
+            11 { lappend ops [list rule $id [$decoder getRule]] }
+            default { error "fix_wire: opcode $op in the wire of [$net getName]" }
+        }
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set count [llength $ops]
+    for {set i 0} {$i < $count} {incr i} {
+        set item [lindex $ops $i]
+        set kind [lindex $item 0]
+        set rule {}
+        if {$kind in {path junction short vwire} && $i + 1 < $count && [lindex $ops [expr {$i + 1}] 0] eq "rule"} {
+            set rule [lindex $ops [expr {$i + 1}] 2]
+        }
+        switch $kind {
+            path { $encoder newPath [lindex $item 2] FIXED {*}$rule }
+            junction { $encoder newPath $new([lindex $item 3]) {*}$rule }
+            short { $encoder newPathShort $new([lindex $item 3]) [lindex $item 2] FIXED {*}$rule }
+            vwire { $encoder newPathVirtualWire $new([lindex $item 3]) [lindex $item 2] FIXED {*}$rule }
+            point { set new([lindex $item 1]) [$encoder addPoint [lindex $item 2] [lindex $item 3]] }
+            point_ext {
+                set new([lindex $item 1]) [$encoder addPoint [lindex $item 2] [lindex $item 3] [lindex $item 4]]
+            }
+            via { set new([lindex $item 1]) [$encoder addVia [lindex $item 2]] }
+            tech_via { set new([lindex $item 1]) [$encoder addTechVia [lindex $item 2]] }
+            rect { $encoder addRect {*}[lrange $item 2 5] }
+            iterm { $encoder addITerm [lindex $item 2] }
+            bterm { $encoder addBTerm [lindex $item 2] }
+            rule { }
+        }
+    }
+    $encoder end
+    set after [wire_shapes [$net getWire]]
+    if {$after ne $before} {
+        error "fix_wire: the wire of [$net getName] changed in writing it again ([llength $before] shapes before,\
+            [llength $after] after)"
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    $decoder next
+    if {[$decoder getWireType] ne "FIXED"} {
+        error "fix_wire: the wire of [$net getName] is [$decoder getWireType] after writing it again"
+    }
+}
+
 # Every cell's supply pins on VDD and VSS. global_connect skips a cell marked dont_touch (ODB-0383), and the
 # clk_noc trunk's 13 buffers, so marked in the clock stage, reached sign-off with their supply pins on no net
 # (runs/027): the mark is lifted for the call. OpenROAD only.
