@@ -16,7 +16,7 @@ GRADE_DIR := $(BUILD)/grade
 
 .DELETE_ON_ERROR:
 .PHONY: own-checks check-vt check-clock-slew check-clock-layers clock-picture grade-report xcheck xcheck-rtl \
-    xcheck-netlist scan-shift check-selftest hold-buffers
+    xcheck-netlist scan-shift check-selftest hold-buffers integration-figures
 
 own-checks: check-vt check-clock-slew check-clock-layers grade-report xcheck-rtl xcheck-netlist scan-shift
 
@@ -135,6 +135,22 @@ hold-buffers: $(CHECK_ODB) $(CHECK_SPEF) $(CHECK_SDC) $(CHECK_SESSION) scripts/h
 	@mkdir -p $(CHECKS)
 	@DATABASE=$(CHECK_ODB) SPEF=$(CHECK_SPEF) MODE=func CORNER=FF \
 	    $(call check_openroad,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers.log)
+
+# Figures of the integration notes: pins, clock port nets, insertion delay and port registers of the functional
+# mode. Each corner is timed in a session of its own, since the latencies of corners loaded together mix. A report
+# for the notes, so it is not among the own checks.
+INTEGRATION_RESULTS := $(foreach corner,SS TT FF,$(CHECKS)/integration/figures_$(corner).txt)
+
+$(CHECKS)/integration/figures_%.txt: $(CHECK_ODB) $(CHECK_SPEF) $(CHECK_SDC) $(CHECK_SESSION) scripts/integration_figures.tcl
+	@mkdir -p $(CHECKS)/integration
+	@DATABASE=$(CHECK_ODB) SPEF=$(CHECK_SPEF) MODE=func CORNER=$* RESULT=$@ \
+	    $(call check_openroad,scripts/integration_figures.tcl,$(CHECKS)/integration/$*.log)
+
+$(CHECKS)/integration_figures.txt: $(INTEGRATION_RESULTS)
+	@for result in $^; do cat $$result; echo; done > $@
+
+integration-figures: $(CHECKS)/integration_figures.txt
+	@echo "integration figures of $(CHECK_ODB) written to $<"
 
 # Each check against inputs in tests/cases that it must pass or fail. An expected failure counts only with the
 # check's own message, so a crash is never taken for it.
