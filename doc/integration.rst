@@ -3,7 +3,7 @@ Integration notes
 
 The chip holds eight range partitioners, one per DIMM. Each is placed as a hard block of 127.818 by 204.660 um with rows entering on its west edge and writes, descriptors and free pages leaving or entering on its east edge. The merge engine's read-return bus passes through the block from its north edge to its south edge, so blocks and the bus can be stacked in one column without routing the bus around them.
 
-The block is not signed off. The figures on this page come from the final database of runs/022 (SIGNOFF OPEN, six pins over the 120 ps transition limit at SS) unless another run or command is named; they were not yet taken again from a later run. The last complete sign-off run is runs/030 (SIGNOFF FAIL, 27 checks pass; two pins of one net over 120 ps at SS, and two DRC markers at the ends of a clk_noc trunk wire): its mean clock arrivals in the functional mode, as the sign-off command gives them, are 363.7 ps on ``clk_core`` and 202.2 ps on ``clk_noc`` at SS, 268.6 and 157.2 ps at TT and 214.5 and 131.4 ps at FF, its port skew 33.5 ps, and its static drop 1.10% (runs/030). Its grade report is runs/030-grade-report.rst. The views were last built and read back on runs/028's database (the SS model within 1.2 ps of the flat block). No release run has been made.
+The block is not signed off. The figures on this page come from the final database of runs/034, the last complete sign-off run (``make signoff`` from a clean clone of commit 6e2993e), unless another run is named. That run ends SIGNOFF FAIL: timing, slew, port skew and the static drop pass, while ``routing``, ``lvs`` and ``drc`` fail on the clk_noc trunk's wires, which its ECO stage rewrote (runs/034). The layout figures here (pins, clock arrivals, port registers) come from ``make integration-figures`` on that database. The views were last built and read back on runs/028's database (the SS model within 1.2 ps of the flat block). No release run has been made.
 
 Views
 -----
@@ -45,7 +45,7 @@ The netlist and the SPEF are written as the layout stands, and the SDC files wit
 Pins
 ----
 
-Every signal pin stands on the die edge, on a track of its layer. The figures come from the final database of runs/022 (an OpenROAD query of its block terminals).
+Every signal pin stands on the die edge, on a track of its layer. The figures come from the final database of runs/034 (``make integration-figures``).
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +80,12 @@ Every signal pin stands on the die edge, on a track of its layer. The figures co
      - east
      - M6
      - 42
-     - y 38.480 to 43.728 um
+     - y 38.480 to 43.728 um, pitch 0.128 um
    * - ``s_page_data``, ``s_page_valid``, ``s_page_ready``
      - east
      - M6
      - 28
-     - y 43.856 to 47.312 um
+     - y 43.856 to 47.312 um, pitch 0.128 um
    * - ``noc_rd_in[575:0]``
      - north
      - M7
@@ -125,7 +125,7 @@ clk_core and clk_noc must be delivered as asynchronous clocks. The block was clo
      - 10 ns
      - 27 / 10 ps
 
-The insertion delay is the latency from the clock pin to the register clock pins. The mean is taken over the flops' clock pins, each midway between its early and its late arrival, and it is the reference of every port budget below. The earliest register is given at its early arrival (cell derate 0.95) and the latest at its late arrival (cell derate 1.092), both with the grade set-up. The SRAM clock pins are hung early on the tree by design, so they are listed apart. The figures were measured on the final database of runs/022 with the SPEF that ``make own-checks`` extracted from it, in one OpenROAD session for each corner and the functional SDC (``report_clock_latency`` and the mean arrival procedure that the SDC reads, threads 4). The means with the grade set-up equal the sign-off's own figures of runs/022.
+The insertion delay is the latency from the clock pin to the register clock pins. The mean is taken over the flops' clock pins, each midway between its early and its late arrival, and it is the reference of every port budget below. The earliest register is given at its early arrival (cell derate 0.95) and the latest at its late arrival (cell derate 1.092), both with the grade set-up. The SRAM clock pins are hung early on the tree by design, so they are listed apart. The figures were measured on the final database of runs/034 with the SPEF that ``make own-checks`` extracted from it, in one OpenROAD session for each corner and the functional SDC, with the mean arrival procedure that the SDC reads (``make integration-figures``). The means with the grade set-up equal the sign-off's own figures of runs/034 (365.6 and 190.5 ps at SS).
 
 .. list-table:: insertion delay in ps, functional mode
    :header-rows: 1
@@ -139,50 +139,50 @@ The insertion delay is the latency from the clock pin to the register clock pins
      - earliest SRAM clock pin
    * - ``clk_core``
      - SS
-     - 351.6
-     - 345.6
-     - 302.6
-     - 429.4
-     - 204.6
+     - 365.6
+     - 359.0
+     - 318.9
+     - 423.3
+     - 200.6
    * - ``clk_core``
      - TT
-     - 258.4
-     - 254.2
-     - 224.3
-     - 320.5
-     - 147.9
+     - 270.1
+     - 265.4
+     - 234.9
+     - 319.5
+     - 149.7
    * - ``clk_core``
      - FF
-     - 205.7
-     - 202.5
-     - 177.0
-     - 258.4
-     - 116.1
+     - 215.8
+     - 212.2
+     - 185.4
+     - 259.6
+     - 120.5
    * - ``clk_noc``
      - SS
-     - 236.7
-     - 233.5
-     - 182.3
-     - 294.7
+     - 190.5
+     - 187.4
+     - 171.1
+     - 212.3
      -
    * - ``clk_noc``
      - TT
-     - 180.6
-     - 178.4
-     - 138.0
-     - 224.5
+     - 146.5
+     - 144.3
+     - 131.6
+     - 163.1
      -
    * - ``clk_noc``
      - FF
-     - 149.2
-     - 147.5
-     - 113.3
-     - 184.9
+     - 121.1
+     - 119.4
+     - 108.9
+     - 135.0
      -
 
-The chip's tree must reach the block's clock pin earlier than the registers that talk to the block by the mean insertion delay of the corner, or the difference comes out of the port budgets. The latest clk_core register belongs to the pipeline control, which holds the hold register and its copies. The two clk_noc stages lie 180 um apart at the north and south edges, which makes most of that clock's spread.
+The chip's tree must reach the block's clock pin earlier than the registers that talk to the block by the mean insertion delay of the corner, or the difference comes out of the port budgets. The latest clk_core register is a splitter register at SS and the pipeline control's hold register at TT and FF. The two clk_noc stages lie 180 um apart at the north and south edges and are fed through matched halves of the trunk, so that clock's registers lie within 41 ps of each other at SS.
 
-The clock pins were timed behind a ``BUFx4_ASAP7_75t_L`` driver, which gives 76.4 ps on ``clk_core`` and 83.1 ps on ``clk_noc`` at SS (``make own-checks``, runs/022), above the specification's 70 ps limit on clock pins. The integrating level must drive each clock pin with a stronger buffer close to the pin. The reworked clock stage (runs/025) puts a BUFx16f root beside each clock pin, so that the port net is short (10.4 um on M7 for ``clk_noc``, whose root stands inside the north strip, runs/030). On the final database of runs/030 every clock pin of the block, the roots' inputs included, is within 70 ps at SS and FF behind that driver, apart from the two clk_noc turn buffers (73.7 ps; ``make own-checks``).
+The clock pins were timed behind a ``BUFx4_ASAP7_75t_L`` driver, which gives 76.4 ps on ``clk_core`` and 83.1 ps on ``clk_noc`` at SS when the port net runs into the tree (runs/022), above the specification's 70 ps limit on clock pins. The integrating level must drive each clock pin with a stronger buffer close to the pin. The block puts a BUFx16f root beside each clock pin, so that the port net is short (3.8 um, mostly M6, for ``clk_core`` and 10.7 um, mostly M7, for ``clk_noc`` in runs/034). On the final database of runs/034 every clock pin of the block is within 70 ps at FF, and at SS all but one, the far load of the clk_core root net (74.2 ps; ``make own-checks``).
 
 Port budgets
 ------------
@@ -225,7 +225,7 @@ Each budget is the delay outside the block, counted from the mean clock arrival 
      - at most one period to the synchronizer, no hold check
      -
 
-In the scan shift mode every port has 40% of the 10 ns period on its own clock, the resets included, because ``scan_mode`` bypasses the synchronizers. The block met these budgets in runs/022 with +20.7 ps of setup slack at SS (from ``m_desc_ready``) and +9.3 ps of hold slack at FF. The register group of each clock's ports lies within 27.2 ps (clk_core) and 37.8 ps (clk_noc) of the mean arrival at SS.
+In the scan shift mode every port has 40% of the 10 ns period on its own clock, the resets included, because ``scan_mode`` bypasses the synchronizers. The block met these budgets in runs/034 with +19.1 ps of setup slack at SS (from ``m_desc_ready``) and +7.0 ps of hold slack at FF. The register group of each clock's ports lies within 16.7 ps (clk_core) and 4.1 ps (clk_noc) of the mean arrival at SS.
 
 Resets
 ------
@@ -264,7 +264,7 @@ VDD and VSS reach the block on a mesh of M8 and M9 straps, 1.6 um wide at a 4.0 
 
 The static drop was judged with the grid fed only at bumps, not along every strap. The bumps stand at a 40 um pitch in a checkerboard of VDD and VSS, at x = 23.9, 63.9 and 103.9 um and y = 22.3 to 182.3 um in steps of 40 um, with VDD at the south-west corner (eight VDD and seven VSS bumps). Each bump is modelled as a 16 um pad that feeds the M9 straps of its net under it at points 2.5 um apart, 224 points on VDD and 147 on VSS. The chip's bumps, or its grid over the block, must feed the M9 straps at least this densely.
 
-.. list-table:: static drop at 0.70 V (runs/022)
+.. list-table:: static drop at 0.70 V (runs/034)
    :header-rows: 1
 
    * - rail
@@ -280,12 +280,12 @@ The static drop was judged with the grid fed only at bumps, not along every stra
      - 51.5%
      - 0.97%
 
-The sign-off computed the drop from the workload's power of 84.6 mW. The nine macros draw 51.2 mW of it by their typical views, more than the 19.5 mW that the specification takes for them (3 mW for each 64x256 and 1.5 mW for each 128x64 macro). The drops of the levels add, so the chip's grid and bumps must keep their own drop within what is left of the 2%.
+The sign-off computed the drop from the workload's power of 84.8 mW (runs/034). The nine macros drew 51.2 mW of the 84.6 mW of runs/022 by their typical views, more than the 19.5 mW that the specification takes for them (3 mW for each 64x256 and 1.5 mW for each 128x64 macro). The drops of the levels add, so the chip's grid and bumps must keep their own drop within what is left of the 2%.
 
 Layers
 ------
 
-Signals are routed on M2 to M7, and runs/022 has no signal wire on M1. The clock trees above the leaf buffers belong on M6 and M7, but 1,928 um of that clock wire still runs below M6 in runs/022 (``make own-checks``), which is open. M8 and M9 carry only the supply mesh. The abstract obstructs M1 to M9 over the whole outline, so no chip wire can cross the block on a metal layer. V9 and the pad layer above the block are free for the bumps. The only route through the block is the crossing bus, which enters at ``noc_rd_in`` and leaves at ``noc_rd_out``.
+Signals are routed on M2 to M7, and runs/034 has no wire on M1. The clock trees above the leaf buffers belong on M6 and M7, but 121.9 um of that clock wire still runs below M6 in runs/034, in short pieces near pins (``make own-checks``), which is open. M8 and M9 carry only the supply mesh. The abstract obstructs M1 to M9 over the whole outline, so no chip wire can cross the block on a metal layer. V9 and the pad layer above the block are free for the bumps. The only route through the block is the crossing bus, which enters at ``noc_rd_in`` and leaves at ``noc_rd_out``.
 
 Grade set-up
 ------------

@@ -107,22 +107,19 @@ foreach net [$block getNets] {
 }
 # The clk_noc trunk's nets, the only ones with a non-default rule, keep the route stage's wires: its cells are
 # fixed and kept from the repairs, and routed again with every other net, the root's run went to M5 at the
-# default width (90.0 um, runs/030) where the route stage had laid it on M7 at double width. Kept with the
-# ROUTED wire type, the south run was still torn up by the detailed router and laid on M5 (runs/032), so the
-# kept wires are written again as FIXED, which the router does not rip up.
+# default width (90.0 um, runs/030) where the route stage had laid it on M7 at double width.
 set kept_wires 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
     if {[$net getNonDefaultRule] ne "NULL" && [info exists before([$net getName])] && $before([$net getName]) eq [net_pins $net]} {
-        fix_wire $net
         incr kept_wires
         continue
     }
     odb::dbWire_destroy [$net getWire]
 }
-puts "eco: $touched nets touched, every net routed again but the $kept_wires nets of the clk_noc trunk, kept as FIXED"
+puts "eco: $touched nets touched, every net routed again but the $kept_wires nets of the clk_noc trunk"
 global_route -end_incremental -allow_congestion
 global_route_with_clock_layers $stage_dir/congestion.rpt
 
