@@ -2,7 +2,7 @@
 
 The range partitioner is one block of a sort offload accelerator. It takes one 64-byte row per cycle at 1.0 GHz on an AXI4-Stream, finds each row's bucket in a 256-bucket splitter tree on a 64-bit key, and writes the row into its bucket's open 4 KB page, posting a descriptor for each closed page. A 576-bit read-return bus on a second clock passes through it from north to south. The block is one flat level on ASAP7 with nine SRAM macros, closed at SS, 0.63 V, 100 C with 5% OCV and a 4% end-of-life aging derate.
 
-**Status: not signed off.** The last complete sign-off run is runs/030: `make signoff` from a clean clone of commit 181caf9, run end to end without a change to the clone, SIGNOFF FAIL with 27 checks passing. `electrical` is open with 2 pins over the 120 ps transition limit at SS, both on one net (`buffered_row[36]`, 137.7 ps at its load), and `drc` fails on 2 markers of M6.W.3 at the ends of a clk_noc trunk wire: the trunk's non-default rule of double width gives wires 64 nm wide, an even multiple of the minimum width, which the deck forbids. Of the project's own checks, the SLVT share, the four-state checks of RTL and netlist and the scan shift simulation pass; the clock-tree pin slew fails on the 2 clk_noc turn buffers (73.7 ps against 70 ps; 126.6 ps in runs/028) and the clock wire below M6 on 203.8 um, 90.0 um of it the trunk's root run, which the route stage had laid on M7 and the ECO stage's reroute of the whole block laid on M5. Setup is +17.1 ps at SS with aging (runs/028: +2.5 ps) and hold +5.0 ps. The grade report of that database is runs/030-grade-report.rst. Release 1.0 is not made, since the block is not signed off; no release run was made from runs/030. The head's flow (commits 049564b and 771fc6d after runs/030's 181caf9) adds a fix for each open class, none yet run end to end (see "Closed and open"). A trial on runs/030's databases with two of them, a BUFx6f beside the slow driver and the trunk at three times the minimum width, passes every sign-off check on the design and the clock-tree pin slew (worst 65.6 ps), while the clock wire below M6 stays open at 214.4 um (runs/032); it is a trial by hand on runs/030's third patch round, not a clean run, and no release can be made from it. The ECO stage with the trunk's wires kept, tried on runs/030's route database, kept the root's and north runs on M7 but laid the south run on M5 again (runs/032).
+**Status: not signed off.** The last complete sign-off run is runs/034: `make signoff` from a clean clone of commit 6e2993e, run end to end without a change to the clone, SIGNOFF FAIL with 25 checks passing. It closes the data slew (0 pins over 120 ps at SS, TT and FF; worst 114.7 ps), has +19.1 ps of setup at SS with aging and +7.0 ps of hold, and lays every run of the clk_noc trunk on M7. Its ECO stage, however, rewrote the trunk's kept wires with the FIXED wire type, which put the router's patches of those wires at the origin and let the router lay bus wires too close to them: `routing` (101 markers), `lvs` and `drc` (59 wires missing from the GDS, 7 enclosure markers) fail, all on the trunk. The head takes that rewrite out again (commit 85ecafa), so its ECO stage is that of commit c0616f6; it has not been run end to end. Of the project's own checks, the SLVT share passes; the clock-tree pin slew fails on one pin at SS (74.2 ps, the far load of the clk_core root net; the clk_noc turn buffers of runs/030 now pass) and the clock wire below M6 on 121.9 um (203.8 um in runs/030), none of it on the trunk. The four-state simulations of RTL and netlist and the scan shift simulation through the 12 chains pass. The run took 3 h 32 min at a peak of 13.3 GB. Release 1.0 is not made, since no run is signed off; no record or release run was made from runs/034.
 
 ![routed block, cells by unit, filler cells left out](doc/images/routed.png)
 
@@ -10,44 +10,44 @@ The range partitioner is one block of a sort offload accelerator. It takes one 6
 
 Every SRAM figure rests on a typical-only view and is an estimate.
 
-| target | limit | runs/030 (final database, commit 181caf9) | runs/028 |
+| target | limit | runs/034 (final database, commit 6e2993e) | runs/030 (commit 181caf9) |
 |---|---|---|---|
 | row rate, any key distribution | 100% | 100% (bench `+test=workload`) | 100% |
 | row latency without back-pressure | at most 18 cycles | 10 | 10 |
-| setup, SS, OCV and aging | slack at least 0 | +17.1 ps (+34.4 ps without aging) | +2.5 ps |
-| hold, every mode, SS, TT and FF | slack at least 0 | +5.0 ps (FF), +13.9 ps (SS) | +6.4 ps (FF), +9.7 ps (SS) |
-| transition, data and clock | 120 ps | **2 pins over at SS** (137.7 ps at `place12934/A`, one net), none at TT and FF | 6 pins over at SS (193.2 ps), 4 at TT, 3 at FF |
-| clock pin slew at TT (sign-off) | 60 ps | 44.1 ps | 41.9 ps |
-| clock-tree pin slew, every corner and mode (specification) | 70 ps | **2 pins over at SS and FF** (the clk_noc turn buffers, 73.7 ps) | 2 pins over (126.6 ps) |
-| port skew | 50 ps / 45.5 ps from the mean | 33.5 ps (sign-off's figure; func at SS: 23.6 ps clk_core, 4.0 ps clk_noc) | 28.7 ps |
-| clock routing above the leaves | M6 and M7 only | **203.8 um below M6** (90.0 um of it the clk_noc root's run) | 227.9 um below M6 |
+| setup, SS, OCV and aging | slack at least 0 | +19.1 ps (+51.5 ps without aging) | +17.1 ps |
+| hold, every mode, SS, TT and FF | slack at least 0 | +7.0 ps (FF), +7.1 ps (SS) | +5.0 ps (FF), +13.9 ps (SS) |
+| transition, data and clock | 120 ps | none over at SS, TT and FF (114.7 ps at SS) | 2 pins over at SS (137.7 ps) |
+| clock pin slew at TT (sign-off) | 60 ps | 39.1 ps | 44.1 ps |
+| clock-tree pin slew, every corner and mode (specification) | 70 ps | **1 pin over at SS** (`clkbuf_1_1__f_clk_core/A`, 74.2 ps); 60.6 ps at FF | 2 pins over at SS and FF (73.7 ps) |
+| port skew | 50 ps / 45.5 ps from the mean | 16.7 ps clk_core, 4.1 ps clk_noc (func at SS) | 23.6 ps, 4.0 ps |
+| clock routing above the leaves | M6 and M7 only | **121.9 um below M6** (no trunk wire among it) | 203.8 um (90.0 um the trunk) |
 | static IR drop, bump feeds | 2% per rail | 1.10% | 1.10% |
-| DRC, LVS, routing | no error | **DRC 2 markers (M6.W.3, the trunk's double width)**; LVS pass; 0 router violations | pass, pass, 0 |
+| DRC, LVS, routing | no error | **routing 101 markers, LVS and DRC 59 missing wires and 7 V1.M2.EN.2 markers, all on the trunk's rewritten wires**; 0 router violations | DRC 2 markers (M6.W.3); LVS pass; routing pass |
 | SLVT share | at most 28% | 0% | 0% |
 | outline | 1.6 times taller than wide | 1.600 (core 123.498 x 197.640 um) | 1.600 |
-| starting utilization | 52% | 52.0% (58.6% final) | 52.0% (58.5% final) |
-| signal layers | M1 to M7 | M2 to M7, 545,351 um of wire | M2 to M7, 544,137 um |
-| placed cells | about 50,000 | 44,560 (sign-off's count) | 44,510 |
-| power, workload | none | 84.9 mW | 84.8 mW |
+| starting utilization | 52% | 52.0% | 52.0% |
+| signal layers | M1 to M7 | M2 to M7, 541,520 um of wire | M2 to M7, 545,351 um |
+| placed cells | about 50,000 | 44,524 (macros aside) | 44,560 |
+| power, workload | none | 84.8 mW | 84.9 mW |
 | RTL coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | the same |
-| scan shift, four-state simulation | every chain, no unknown control output | pass (12 chains) and pass | pass and pass |
+| scan shift, four-state simulation | every chain, no unknown control output | pass (12 chains) and pass (RTL and netlist) | pass (12 chains) and pass |
 
 ## Closed and open
 
 | item | state |
 |---|---|
-| specification, interface, integration notes, review table | written; the repeater channel has its own review rows (R10, T1 to T4); the specification's floorplan and cell figures follow the synthesis of the frozen RTL, and the integration notes give pins, budgets, resets, supply and views from runs/022, with the clock arrivals of runs/030 |
+| specification, interface, integration notes, review table | written; the repeater channel has its own review rows (R10, T1 to T4); the specification's floorplan and cell figures follow the synthesis of the frozen RTL; the integration notes give pins, clock arrivals, port registers, supply and layers from runs/034 (`make integration-figures`) |
 | RTL, bench, reference model, coverage, mutants | frozen at db66234; pass in CI and in the full sign-off run |
 | constraints for func and shift, grade set-up | written; `sdc`, `constrained` and `exceptions` pass |
 | floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; `placement`, `macros`, `grid` and `ir` pass |
-| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, its root, feeds and branches four rows inside the strips and its three runs in columns of their own between the M7 straps (runs/029; strips 0.3 ps apart in the clock stage's estimate); `clocks` passes (runs/030). Open: the root's run went to M5 in the ECO stage's reroute (turn inputs 73.7 ps against 70 ps), and the double width breaks M6.W.3 and M7.W.3 at wire ends (runs/030). In the head, not yet run end to end: the ECO keeps the trunk's route-stage wires, and the trunk's width is three times the minimum (commit 771fc6d; the width tried in runs/032: no DRC marker, turn inputs within 70 ps) |
-| routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes (runs/025), widened by one cell on each side (runs/028). Route stage 0 violations after 8 iterations in 47 min (runs/030). Open: 203.8 um of clock wire below M6 (runs/030). In the head, not yet run end to end: M7 guides two cells wider, which cut the route stage's clock wire under the M7 straps from 68.0 to 15.6 um (runs/031, commit 049564b) |
-| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again; the patch stage runs three rounds, each repairing on the extracted wires of the round before and routing only the touched nets, and a round with nothing to repair keeps its wires (runs/029, runs/030: 37 pins over 120 ps after the ECO's route, 2 after the patch). Open: one net whose driver repair_design does not see as slow (runs/030). In the head, not yet run end to end: a BUFx6f beside such a driver (commit 771fc6d, tried in runs/032) |
-| final database, GDS, DEF, netlist, views | built by `make final` and `make views`; the views were last built and read back on the final database of runs/028 (LEF pins by name, edge and layer; both SDCs in a fresh session; the SS model within 1.2 ps of the flat block at SS with the grade set-up). Not built from runs/030 |
-| grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). From the final database of runs/030: runs/030-grade-report.rst and the picture |
-| hold buffers | classified on the final database of runs/022 (runs/024): 3,499 in all, 1,855 on scan shift paths inside one clock gate, 609 on the row inputs, 1,211 within 20 um of the west edge; 3,739 from the clock stage of runs/030, not reduced |
-| full sign-off run | runs/030: SIGNOFF FAIL, 27 checks pass, `drc` failed and `electrical` open; `runs/signoff.csv` holds its figures (`signoff run --record` on its database). Release 1.0 is not made |
+| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034); `clocks` passes (port skew 16.7 ps, runs/034). The clk_noc turn inputs, 73.7 ps in runs/030, are within 70 ps. Open: the far load of the clk_core root net reads 74.2 ps at SS (runs/034); the root net alone given the trunk's rule is being tried at the route stage (runs/036) |
+| routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 14 iterations in 62 min (runs/034), every trunk run on M7. Open: 121.9 um of clock wire below M6, in pieces of at most 12.6 um near pins (runs/034) |
+| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the trunk's route-stage wires; the patch stage runs three rounds and puts a BUFx6f beside a driver that repair_design leaves slow (runs/034: 0 data pins over 120 ps). Open: rewritten as FIXED wires in runs/034, the kept trunk wires failed `routing`, `lvs` and `drc`; the head keeps them as the route stage wrote them (commit 85ecafa), which at double width let the router tear up the south run (runs/032) and at three times the minimum width is being tried on runs/034's route database (runs/035) |
+| final database, GDS, DEF, netlist, views | built by `make final` and `make views`; the views were last built and read back on the final database of runs/028 (LEF pins by name, edge and layer; both SDCs in a fresh session; the SS model within 1.2 ps of the flat block at SS with the grade set-up). Not built from runs/030 or runs/034 |
+| grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). Latest copy: runs/034-grade-report.rst |
+| hold buffers | classified on the final database of runs/022 (runs/024): 3,499 in all, 1,855 on scan shift paths inside one clock gate, 609 on the row inputs, 1,211 within 20 um of the west edge; 3,753 HB cells in runs/034, not reduced |
+| full sign-off run | runs/034: SIGNOFF FAIL, 25 checks pass; `routing`, `lvs` and `drc` fail on the trunk's rewritten wires. `runs/signoff.csv` still holds runs/030's figures (`signoff run --record`). Release 1.0 is not made |
 
 Every check that has not passed stands in `signoff/pending` with its figure and cause.
 
