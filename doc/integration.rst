@@ -3,7 +3,7 @@ Integration notes
 
 The chip holds eight range partitioners, one per DIMM. Each is placed as a hard block of 127.818 by 204.660 um with rows entering on its west edge and writes, descriptors and free pages leaving or entering on its east edge. The merge engine's read-return bus passes through the block from its north edge to its south edge, so blocks and the bus can be stacked in one column without routing the bus around them.
 
-The block is not signed off. The figures on this page come from the final database of runs/034, the last complete sign-off run (``make signoff`` from a clean clone of commit 6e2993e), unless another run is named. That run ends SIGNOFF FAIL: timing, slew, port skew and the static drop pass, while ``routing``, ``lvs`` and ``drc`` fail on the clk_noc trunk's wires, which its ECO stage rewrote (runs/034). The layout figures here (pins, clock arrivals, port registers) come from ``make integration-figures`` on that database. The views were last built and read back on runs/028's database (the SS model within 1.2 ps of the flat block). No release run has been made.
+The block is not signed off. The figures on this page come from the final database of runs/034, the last complete sign-off run (``make signoff`` from a clean clone of commit 6e2993e), unless another run is named. That run ends SIGNOFF FAIL: timing, slew, port skew and the static drop pass, while ``routing``, ``lvs`` and ``drc`` fail on the clk_noc trunk's wires, which its ECO stage rewrote (runs/034). The layout figures here (pins, clock arrivals, port registers) come from ``make integration-figures`` on that database. The views were built and read back on runs/034's database (the SS model within 0.9 ps of the flat block at SS). No release run has been made.
 
 Views
 -----

@@ -110,7 +110,20 @@ Own checks
   after reset). Scan shift: pass, 12 chains, 6,816 flops.
 - Grade report: runs/034-grade-report.rst; the routed and clock-net pictures in doc/images are from this run.
 
+Views
+-----
+
+``make views check-views`` in the same clone, on this run's final database (abstract 9 s; SS, TT and FF models
+449, 433 and 455 s at 1.1 GB each; each SDC 57 s). Every read-back check passes: the LEF's 2,323 pins match the
+database by name, edge and layer, both SDCs read in a fresh session without a message and leave no port free,
+and the SS model is within 0.9 ps of the flat block at SS with the grade set-up at every compared port
+(setup and hold at ``s_row_tdata[0]``, ``s_row_tvalid``, ``s_page_data[0]``, ``m_desc_ready``, ``m_wr_ready`` and
+``noc_rd_in[0]``; clock-to-output at ``s_row_tready``, ``s_page_ready``, ``m_desc_data[0]``, ``m_wr_valid``,
+``m_wr_data[0]`` and ``noc_rd_out[0]``). The earliest output change lies 50.7 to 318.3 ps before the model's one
+clock-to-output arc, as the integration notes state for hold at the receiving side.
+
 Not done
 --------
 
-No ``signoff run --record``, views or release run was made from this database, since it is not signed off.
+No ``signoff run --record`` or release run was made from this database, since it is not signed off, and the
+views are not a hand-off.

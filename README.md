@@ -44,7 +44,7 @@ Every SRAM figure rests on a typical-only view and is an estimate.
 | clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034); `clocks` passes (port skew 16.7 ps, runs/034). The clk_noc turn inputs, 73.7 ps in runs/030, are within 70 ps. Open: the far load of the clk_core root net reads 74.2 ps at SS (runs/034); the root net alone given the trunk's rule is being tried at the route stage (runs/036) |
 | routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 14 iterations in 62 min (runs/034), every trunk run on M7. Open: 121.9 um of clock wire below M6, in pieces of at most 12.6 um near pins (runs/034) |
 | ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the trunk's route-stage wires; the patch stage runs three rounds and puts a BUFx6f beside a driver that repair_design leaves slow (runs/034: 0 data pins over 120 ps). Open: rewritten as FIXED wires in runs/034, the kept trunk wires failed `routing`, `lvs` and `drc`; the head keeps them as the route stage wrote them (commit 85ecafa), which at double width let the router tear up the south run (runs/032) and at three times the minimum width is being tried on runs/034's route database (runs/035) |
-| final database, GDS, DEF, netlist, views | built by `make final` and `make views`; the views were last built and read back on the final database of runs/028 (LEF pins by name, edge and layer; both SDCs in a fresh session; the SS model within 1.2 ps of the flat block at SS with the grade set-up). Not built from runs/030 or runs/034 |
+| final database, GDS, DEF, netlist, views | built by `make final` and `make views`; built and read back on the final database of runs/034 (LEF pins by name, edge and layer; both SDCs in a fresh session; the SS model within 0.9 ps of the flat block at SS with the grade set-up); not a hand-off, since that database is not signed off |
 | grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). Latest copy: runs/034-grade-report.rst |
 | hold buffers | classified on the final database of runs/022 (runs/024): 3,499 in all, 1,855 on scan shift paths inside one clock gate, 609 on the row inputs, 1,211 within 20 um of the west edge; 3,753 HB cells in runs/034, not reduced |
 | full sign-off run | runs/034: SIGNOFF FAIL, 25 checks pass; `routing`, `lvs` and `drc` fail on the trunk's rewritten wires. `runs/signoff.csv` still holds runs/030's figures (`signoff run --record`). Release 1.0 is not made |
