@@ -36,9 +36,9 @@ Views
      - ``range_partitioner_func.sdc``, ``range_partitioner_shift.sdc``
      - each mode as the sign-off reads it, written out flat
 
-The SS model carries the grade set-up: the 5% on-chip variation on cells and nets, the 4% aging derate on every cell and the 10% derate of the SRAMs' typical-only views. The TT and FF models carry the on-chip variation and the SRAM derate without the aging. OpenROAD's ``write_timing_model`` sets the SDC's derates aside while it builds a model, so the flow times every arc of the written model again on the flat block, with the derates and without, and shifts the arc's delay or constraint tables by the difference. Every setup, hold, clock-to-output and clock insertion arc is shifted, and the view build fails on an arc that it cannot time. The shift is exact at an ideal input slew and a 5 fF load. At other loads the change of delay with load is taken without the derates, which at SS makes that change up to about 9% smaller than on the flat block. Transition tables carry no derate, as in the flat timing. The SS model agrees with the flat block within 1.1 ps at the ports compared in runs/023.
+The SS model carries the grade set-up: the 5% on-chip variation on cells and nets, the 4% aging derate on every cell and the 10% derate of the SRAMs' typical-only views. The TT and FF models carry the on-chip variation and the SRAM derate without the aging. OpenROAD's ``write_timing_model`` sets the SDC's derates aside while it builds a model, so the flow times every arc of the written model again on the flat block, with the derates and without, and shifts the arc's delay or constraint tables by the difference. Every setup, hold, clock-to-output and clock insertion arc is shifted, and the view build fails on an arc that it cannot time. The shift is exact at an ideal input slew and a 5 fF load. At other loads the change of delay with load is taken without the derates, which at SS makes that change up to about 9% smaller than on the flat block. Transition tables carry no derate, as in the flat timing. The SS model agrees with the flat block within 0.9 ps at the ports compared in runs/034 (``make check-views``).
 
-Each output has one clock-to-output arc in each direction, the latest. A hold check on the model at the receiving register therefore takes the latest output change for the earliest, which is optimistic by 51 to 303 ps at the outputs compared in runs/023 (303 ps at ``s_page_ready``). Hold at the receiving registers must not be closed on the model. The block met hold with a minimum output delay of 0 against the mean clock arrival at its registers, so every output changes at least 10 ps (the hold uncertainty) after that arrival, and the receiving side can be checked against that bound or with the netlist and the SPEF.
+Each output has one clock-to-output arc in each direction, the latest. A hold check on the model at the receiving register therefore takes the latest output change for the earliest, which is optimistic by 51 to 318 ps at the outputs compared in runs/034 (318 ps at ``s_page_ready``). Hold at the receiving registers must not be closed on the model. The block met hold with a minimum output delay of 0 against the mean clock arrival at its registers, so every output changes at least 10 ps (the hold uncertainty) after that arrival, and the receiving side can be checked against that bound or with the netlist and the SPEF.
 
 The netlist and the SPEF are written as the layout stands, and the SDC files with plain numbers. The port delays, which the committed constraints place against the mean clock arrival at the registers, are written as numbers against the clock, so the SDC files read in any timer without the project's scripts. The kit has one set of extraction rules, so the one SPEF serves every corner.
 
