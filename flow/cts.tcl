@@ -543,18 +543,24 @@ check_placement -verbose
 # A wider wire on the clock layers cuts their resistance, and double spacing keeps the bus one track further
 # away. The width is three times the minimum: the deck's W.3 rules forbid an M6 or M7 wire whose width is an
 # even multiple of the layer's minimum, and the double width of runs/029 and runs/030 broke M6.W.3 at the ends
-# of the south feed's wire (runs/030).
+# of the south feed's wire (runs/030). The router holds the trunk's neighbours to the rule's spacing alone, while
+# the layer's spacing table asks 72 nm beside a wire wider than 33 nm: at double spacing (64 nm) the sign-off
+# found 50 bus and branch wires too close to the feeds and runs (runs/034, runs/035). The rule's spacing is
+# therefore at least the table's spacing for its width; 45 markers remained at 72 nm, at pin-access via stacks
+# beside the feeds, which the router places without it (runs/035).
 set tech [ord::get_db_tech]
 set trunk_widths {}
 set trunk_spacings {}
 foreach layer_name {M6 M7} {
     set layer [$tech findLayer $layer_name]
-    lappend trunk_widths $layer_name [ord::dbu_to_microns [expr {3 * [$layer getWidth]}]]
-    lappend trunk_spacings $layer_name [ord::dbu_to_microns [expr {2 * [$layer getSpacing]}]]
+    set width [expr {3 * [$layer getWidth]}]
+    set spacing [expr {max(2 * [$layer getSpacing], [$layer getSpacing $width])}]
+    lappend trunk_widths $layer_name [ord::dbu_to_microns $width]
+    lappend trunk_spacings $layer_name [ord::dbu_to_microns $spacing]
 }
-create_ndr -name clk_noc_trunk_3w2s -width $trunk_widths -spacing $trunk_spacings
+create_ndr -name clk_noc_trunk_wide -width $trunk_widths -spacing $trunk_spacings
 foreach net_name {clk_noc_trunk clk_noc_north_run clk_noc_south_run clk_noc_north_feed_out clk_noc_south_feed_out} {
-    assign_ndr -ndr clk_noc_trunk_3w2s -net $net_name
+    assign_ndr -ndr clk_noc_trunk_wide -net $net_name
 }
 
 # The clk_noc trunk keeps its places and sizes from here on. Its turn buffers stand in the repeater channel's

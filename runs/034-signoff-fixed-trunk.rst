@@ -85,17 +85,17 @@ routing check finds the feeds' pin stacks short of minimum area. The comparison 
 wire through the path iterator, which gives segments and vias but no patches, so it passed; the trial of
 runs/033 tested the same comparison and said nothing of the patches.
 
-The spacing markers lie between the kept trunk wires and bus wires that the ECO stage routed beside them. The
-router reported 0 violations, so it did not hold the new wires to the wide-wire spacing of the FIXED trunk
-wires, which are three times the minimum width; the trunk routed at the same width as ROUTED wires in runs/032
-passed ``routing``.
+The spacing markers lie between the trunk's wires and bus or branch wires beside them. They are not from the
+FIXED type: the ECO stage with the wires kept as routed left the same 50 (runs/035). The layers' spacing tables
+ask 72 nm beside a wire wider than 33 nm, and the trunk's rule asked 64 nm (double the minimum), which is all that
+the router held the neighbours to; the router reported 0 violations.
 
 Fix
 ---
 
 The FIXED wire type is taken out again: the ECO stage keeps the trunk's wires as the route stage wrote them, as
-in commit c0616f6. Whether the router then keeps the south run on M7 at three times the minimum width, where
-runs/032 saw it torn up at double width, is tried on this run's route database (runs/035).
+in commit c0616f6, which at three times the minimum width kept every run on M7 (runs/035). The trunk's rule
+takes the layers' table spacing for its width, 72 nm (flow/cts.tcl). Neither change has run end to end.
 
 Own checks
 ----------

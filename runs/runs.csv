@@ -36,3 +36,5 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 032,2026-12-26,signoff (trial on runs/030's databases: fourth patch round with a buffer beside the slow driver; the trunk's nets routed again at three times the minimum width),runs/030's patch3 database at 6 threads,,,,0,0,,,3739,"every sign-off check passes on the design (electrical and drc only ask to remove their pending rows; lock not applicable in the trial folder); own checks: clock-tree pin slew pass (65.6 ps), clock wire below M6 214.4 um (south run on M5)"
 033,2026-12-26,eco (trial of the trunk wires kept as FIXED),runs/030's route database at 6 threads,,,,0,0,,,,"0 router violations after 9 iterations (3515 s); every trunk wire kept as the route stage laid it, the south run on M7 (93.6 um) where the ROUTED kept wire went to M5 in runs/032"
 034,2026-12-26,signoff (make signoff from a clean clone),clean clone of 6e2993e,19.1,,7.0,0,66,6315.8,,,"SIGNOFF FAIL, 25 checks pass; electrical passes on the design (0 pins over 120 ps); routing 101 markers, lvs and drc 59 missing wires, all from the trunk wires rewritten as FIXED (patches at the origin, bus wires too close); own checks: clock slew 1 pin (74.2 ps, clk_core root net), clock wire below M6 121.9 um; every trunk run on M7"
+035,2026-12-26,eco (trial of the trunk kept as routed at three times the minimum width) and a spacing trial,runs/034's route database at 6 threads,,,,0,0,,,,"ECO 0 router violations after 9 iterations (3318 s), every trunk run on M7 as routed; on its final database lvs and drc pass, routing 50 metal-spacing markers beside the trunk; with the rule at 72 nm and 44 neighbour nets routed again, 45"
+036,2026-12-26,route (trial of the clk_core root net on the trunk rule),runs/034's clock-stage database at 6 threads,,,,0,0,,,,"0 router violations after 12 iterations; clkbuf_1_1__f_clk_core/A 51.4 ps at SS against 56.8 ps at runs/034's route stage (74.2 ps after its ECO reroute); 8 leaf pins over 70 ps before the leaf split against 3"
