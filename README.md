@@ -2,7 +2,7 @@
 
 The range partitioner is one block of a sort offload accelerator. It takes one 64-byte row per cycle at 1.0 GHz on an AXI4-Stream, finds each row's bucket in a 256-bucket splitter tree on a 64-bit key, and writes the row into its bucket's open 4 KB page, posting a descriptor for each closed page. A 576-bit read-return bus on a second clock passes through it from north to south. The block is one flat level on ASAP7 with nine SRAM macros, closed at SS, 0.63 V, 100 C with 5% OCV and a 4% end-of-life aging derate.
 
-**Status: not signed off.** The last complete sign-off run is runs/034: `make signoff` from a clean clone of commit 6e2993e, run end to end without a change to the clone, SIGNOFF FAIL with 25 checks passing. It closes the data slew (0 pins over 120 ps at SS, TT and FF; worst 114.7 ps), has +19.1 ps of setup at SS with aging and +7.0 ps of hold, and lays every run of the clk_noc trunk on M7. Its ECO stage, however, rewrote the trunk's kept wires with the FIXED wire type, which put the router's patches of those wires at the origin and let the router lay bus wires too close to them: `routing` (101 markers), `lvs` and `drc` (59 wires missing from the GDS, 7 enclosure markers) fail, all on the trunk. The head takes that rewrite out again (commit 85ecafa), so its ECO stage is that of commit c0616f6; it has not been run end to end. Of the project's own checks, the SLVT share passes; the clock-tree pin slew fails on one pin at SS (74.2 ps, the far load of the clk_core root net; the clk_noc turn buffers of runs/030 now pass) and the clock wire below M6 on 121.9 um (203.8 um in runs/030), none of it on the trunk. The four-state simulations of RTL and netlist and the scan shift simulation through the 12 chains pass. The run took 3 h 32 min at a peak of 13.3 GB. Release 1.0 is not made, since no run is signed off; no record or release run was made from runs/034.
+**Status: not signed off.** The last complete sign-off run is runs/034: `make signoff` from a clean clone of commit 6e2993e, run end to end without a change to the clone, SIGNOFF FAIL with 25 checks passing. It closes the data slew (0 pins over 120 ps at SS, TT and FF; worst 114.7 ps), has +19.1 ps of setup at SS with aging and +7.0 ps of hold, and lays every run of the clk_noc trunk on M7. Its ECO stage, however, rewrote the trunk's kept wires with the FIXED wire type, which put the router's patches of those wires at the origin and let the router lay bus wires too close to them: `routing` (101 markers), `lvs` and `drc` (59 wires missing from the GDS, 7 enclosure markers) fail, all on the trunk. The head takes that rewrite out again (commit 85ecafa): on runs/034's route database the ECO stage that keeps the trunk's wires as routed keeps every run on M7 at this width, and `lvs` and `drc` then pass (runs/035). `routing` stays open in that trial with 50 metal-spacing markers beside the trunk's 96 nm wires, and 45 with the trunk's rule at the layers' table spacing of 72 nm, which the head now gives it: the markers sit at via stacks that climb from the strip registers' pins to M7 beside the feeds, which the router places without the wide wire's spacing (runs/035). No run of the head has been made end to end. Of the project's own checks, the SLVT share passes; the clock-tree pin slew fails on one pin at SS (74.2 ps, the far load of the clk_core root net; the clk_noc turn buffers of runs/030 now pass) and the clock wire below M6 on 121.9 um (203.8 um in runs/030), none of it on the trunk. The four-state simulations of RTL and netlist and the scan shift simulation through the 12 chains pass. The run took 3 h 32 min at a peak of 13.3 GB. Release 1.0 is not made, since no run is signed off; no record or release run was made from runs/034.
 
 ![routed block, cells by unit, filler cells left out](doc/images/routed.png)
 
@@ -41,9 +41,9 @@ Every SRAM figure rests on a typical-only view and is an estimate.
 | RTL, bench, reference model, coverage, mutants | frozen at db66234; pass in CI and in the full sign-off run |
 | constraints for func and shift, grade set-up | written; `sdc`, `constrained` and `exceptions` pass |
 | floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; `placement`, `macros`, `grid` and `ir` pass |
-| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034); `clocks` passes (port skew 16.7 ps, runs/034). The clk_noc turn inputs, 73.7 ps in runs/030, are within 70 ps. Open: the far load of the clk_core root net reads 74.2 ps at SS (runs/034); the root net alone given the trunk's rule is being tried at the route stage (runs/036) |
+| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034); `clocks` passes (port skew 16.7 ps, runs/034). The clk_noc turn inputs, 73.7 ps in runs/030, are within 70 ps. Open: the far load of the clk_core root net reads 74.2 ps at SS (runs/034); given the trunk's wide rule, that pin read 51.4 ps at the route stage against 56.8 ps without (runs/036), not yet in the flow |
 | routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 14 iterations in 62 min (runs/034), every trunk run on M7. Open: 121.9 um of clock wire below M6, in pieces of at most 12.6 um near pins (runs/034) |
-| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the trunk's route-stage wires; the patch stage runs three rounds and puts a BUFx6f beside a driver that repair_design leaves slow (runs/034: 0 data pins over 120 ps). Open: rewritten as FIXED wires in runs/034, the kept trunk wires failed `routing`, `lvs` and `drc`; the head keeps them as the route stage wrote them (commit 85ecafa), which at double width let the router tear up the south run (runs/032) and at three times the minimum width is being tried on runs/034's route database (runs/035) |
+| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the trunk's route-stage wires; the patch stage runs three rounds and puts a BUFx6f beside a driver that repair_design leaves slow (runs/034: 0 data pins over 120 ps). Open: rewritten as FIXED wires in runs/034, the kept trunk wires failed `routing`, `lvs` and `drc`; the head keeps them as the route stage wrote them (commit 85ecafa), which at double width let the router tear up the south run (runs/032) and at three times the minimum width kept every run on M7 with `lvs` and `drc` passing (runs/035). Open: 45 to 50 metal-spacing markers between the trunk's feeds and runs and the via stacks of bus nets at the strip registers' pins (runs/035) |
 | final database, GDS, DEF, netlist, views | built by `make final` and `make views`; built and read back on the final database of runs/034 (LEF pins by name, edge and layer; both SDCs in a fresh session; the SS model within 0.9 ps of the flat block at SS with the grade set-up); not a hand-off, since that database is not signed off |
 | grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). Latest copy: runs/034-grade-report.rst |
 | hold buffers | classified on the final database of runs/022 (runs/024): 3,499 in all, 1,855 on scan shift paths inside one clock gate, 609 on the row inputs, 1,211 within 20 um of the west edge; 3,753 HB cells in runs/034, not reduced |
