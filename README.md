@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/range_partitioner.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check, and closes with one `N passed, N failed` line. It took 11 min 14 s on this machine from a clean clone of commit 8b0fdeb, with an empty HOME and a route trial running beside it (4 passed, 0 failed); 9 min 35 s for commit 181caf9 alone.
+It runs `signoff run signoff/range_partitioner.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check, and closes with one `N passed, N failed` line. It took 10 min 2 s on this machine from a clean clone of commit 9d933e3, with an empty HOME and two flow trials running beside it (4 passed, 0 failed).
 
 Other targets:
 
@@ -69,7 +69,8 @@ Other targets:
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `patch`, `patch2`, `patch3`, `final` | one flow stage, each saving its database under `build/range_partitioner/<stage>/`; a stage reruns when the content of its inputs changes |
 | `make views` | hand-off views from the final database: GDS, abstract LEF, netlist, SPEF, SDC and a timing model for each of SS, TT and FF |
-| `make check-views`, `make views-selftest` | read-back of the views: LEF pins and obstructions against the final database, each SDC in a fresh session, the SS model against the flat block with the grade set-up (passes, runs/023); and each of these on good and faulty inputs |
+| `make check-views`, `make views-selftest` | read-back of the views: LEF pins and obstructions against the final database, each SDC in a fresh session, the SS model against the flat block with the grade set-up (passes on runs/034's database); and each of these on good and faulty inputs |
+| `make integration-figures` | the layout figures of the integration notes from the final database: pins by interface, edge and layer, the clock port nets, the insertion delay at SS, TT and FF (each corner in a session of its own) and the port registers' spread at SS |
 | `make own-checks` | the project's own checks on the final database: SLVT share, clock-pin slew at every corner and mode, clock wire below M6, grade report, four-state and scan shift simulations |
 | `make signoff` | the whole flow from a clean checkout to GDS, the `signoff` command and the own checks |
 | `make -f flow/checks.mk check-selftest` | each own check on a good and a bad input |
