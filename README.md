@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/range_partitioner.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check, and closes with one `N passed, N failed` line. It took 10 min 2 s on this machine from a clean clone of commit 9d933e3, with an empty HOME and two flow trials running beside it (4 passed, 0 failed).
+It runs `signoff run signoff/range_partitioner.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check, and closes with one `N passed, N failed` line. It took 9 min 12 s on this machine from a clean clone of commit d191733, with an empty HOME (4 passed, 0 failed); 10 min 2 s for commit 9d933e3 with two flow trials running beside it.
 
 Other targets:
 
