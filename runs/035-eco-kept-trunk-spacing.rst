@@ -50,7 +50,7 @@ The trunk's rule at 72 nm spacing
 The rule's spacing on M6 and M7 was raised to 72 nm on that ECO database (``dbTechLayerRule setSpacing``), the 44
 other nets named in the markers lost their wires and were routed again on an incremental global route (trial
 script; 1,187 s, 11.5 GB; 0 router violations after 3 iterations: 81, 19, 3, 0). The trunk's wires stayed as they
-were. ``lvs`` passes and ``routing`` still fails, on 45 markers (41 on M6, 4 on M7) against 50, at the same
+were. ``lvs`` passes, ``drc`` passes on the design (only its pending row fails) and ``routing`` still fails, on 45 markers (41 on M6, 4 on M7) against 50, at the same
 places:
 
 ::
