@@ -540,27 +540,43 @@ check_placement -verbose
 
 # The trunk's runs are about 100 um on M7, which the crossing bus uses as well: routed at the default width
 # between bus bits they took 14 to 21 fF of coupling, and the turn buffers' inputs saw 95.7 ps at SS (runs/026).
-# A wider wire on the clock layers cuts their resistance, and double spacing keeps the bus one track further
-# away. The width is three times the minimum: the deck's W.3 rules forbid an M6 or M7 wire whose width is an
-# even multiple of the layer's minimum, and the double width of runs/029 and runs/030 broke M6.W.3 at the ends
-# of the south feed's wire (runs/030). The router holds the trunk's neighbours to the rule's spacing alone, while
-# the layer's spacing table asks 72 nm beside a wire wider than 33 nm: at double spacing (64 nm) the sign-off
-# found 50 bus and branch wires too close to the feeds and runs (runs/034, runs/035). The rule's spacing is
-# therefore at least the table's spacing for its width; 45 markers remained at 72 nm, at pin-access via stacks
-# beside the feeds, which the router places without it (runs/035).
+# A wider wire on the clock layers cuts their resistance, and wider spacing keeps the bus further away. The width
+# is three times the minimum: the deck's W.3 rules forbid an M6 or M7 wire whose width is an even multiple of
+# the layer's minimum, and the double width of runs/029 and runs/030 broke M6.W.3 at the ends of the south
+# feed's wire (runs/030).
+# The spacing: the layers' spacing tables ask 72 nm beside a wire wider than 33 nm. The ECO stage keeps the
+# trunk's wires, and the router reads wires that it finds in the database at the layer's default width (its
+# reader of existing wires passes over the wire's rule), so there it held the neighbours to the rule's spacing
+# from a 32 nm wire, (96 - 32) / 2 = 32 nm closer to the real edge than it thought: at rule spacings of 64 and
+# 72 nm the sign-off found 50 and 45 wires and via pads 53 to 64 nm from the feeds and runs (runs/034,
+# runs/035). The rule's spacing is therefore the table's spacing for its width plus that half difference of
+# width, 104 nm, which in the ECO stage's reading still leaves the table's 72 nm to the real edge.
+# The clk_core tree's top net (clknet_0_clk_core, 160 um from the root at the west edge to the two halves of
+# the tree) gets the same rule: routed again at the default width in the ECO stage, its far load read 74.2 ps
+# at SS (runs/034), against 51.4 ps on the rule at the route stage (runs/036); nets on a rule keep the route
+# stage's wires through the ECO stage.
 set tech [ord::get_db_tech]
 set trunk_widths {}
 set trunk_spacings {}
 foreach layer_name {M6 M7} {
     set layer [$tech findLayer $layer_name]
     set width [expr {3 * [$layer getWidth]}]
-    set spacing [expr {max(2 * [$layer getSpacing], [$layer getSpacing $width])}]
+    set spacing [expr {max(2 * [$layer getSpacing], [$layer getSpacing $width]) + ($width - [$layer getWidth]) / 2}]
     lappend trunk_widths $layer_name [ord::dbu_to_microns $width]
     lappend trunk_spacings $layer_name [ord::dbu_to_microns $spacing]
 }
-create_ndr -name clk_noc_trunk_wide -width $trunk_widths -spacing $trunk_spacings
+create_ndr -name clock_trunk_wide -width $trunk_widths -spacing $trunk_spacings
+puts "clock trunk rule: width $trunk_widths, spacing $trunk_spacings"
+set core_tree_root [$block findInst clkbuf_0_clk_core]
+if {$core_tree_root eq "NULL"} {
+    error "the clk_core tree has no root buffer clkbuf_0_clk_core"
+}
+set trunk_nets [list [[$core_tree_root findITerm Y] getNet]]
 foreach net_name {clk_noc_trunk clk_noc_north_run clk_noc_south_run clk_noc_north_feed_out clk_noc_south_feed_out} {
-    assign_ndr -ndr clk_noc_trunk_wide -net $net_name
+    lappend trunk_nets [$block findNet $net_name]
+}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk_wide -net [$net getName]
 }
 
 # The clk_noc trunk keeps its places and sizes from here on. Its turn buffers stand in the repeater channel's

@@ -105,9 +105,12 @@ foreach net [$block getNets] {
         incr touched
     }
 }
-# The clk_noc trunk's nets, the only ones with a non-default rule, keep the route stage's wires: its cells are
-# fixed and kept from the repairs, and routed again with every other net, the root's run went to M5 at the
-# default width (90.0 um, runs/030) where the route stage had laid it on M7 at double width.
+# The nets on the clock trunk rule, the only ones with a non-default rule (the clk_noc trunk's and the clk_core
+# tree's top net), keep the route stage's wires when the repairs left their pins alone: the clk_noc trunk's
+# cells are fixed and kept from the repairs, and routed again with every other net, its root's run went to M5
+# at the default width (90.0 um, runs/030) where the route stage had laid it on M7 at double width; the clk_core
+# top net, routed again, rose from 56.8 to 74.2 ps at its far load (runs/034). The router reads these kept
+# wires at the layer's default width, which the rule's spacing allows for (clock stage).
 set kept_wires 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -119,7 +122,7 @@ foreach net [$block getNets] {
     }
     odb::dbWire_destroy [$net getWire]
 }
-puts "eco: $touched nets touched, every net routed again but the $kept_wires nets of the clk_noc trunk"
+puts "eco: $touched nets touched, every net routed again but the $kept_wires nets on the clock trunk rule"
 global_route -end_incremental -allow_congestion
 global_route_with_clock_layers $stage_dir/congestion.rpt
 
