@@ -2,7 +2,7 @@
 
 The range partitioner is one block of a sort offload accelerator. It takes one 64-byte row per cycle at 1.0 GHz on an AXI4-Stream, finds each row's bucket in a 256-bucket splitter tree on a 64-bit key, and writes the row into its bucket's open 4 KB page, posting a descriptor for each closed page. A 576-bit read-return bus on a second clock passes through it from north to south. The block is one flat level on ASAP7 with nine SRAM macros, closed at SS, 0.63 V, 100 C with 5% OCV and a 4% end-of-life aging derate.
 
-**Status: not signed off.** The last complete sign-off run is runs/034: `make signoff` from a clean clone of commit 6e2993e, run end to end without a change to the clone, SIGNOFF FAIL with 25 checks passing. It closes the data slew (0 pins over 120 ps at SS, TT and FF; worst 114.7 ps), has +19.1 ps of setup at SS with aging and +7.0 ps of hold, and lays every run of the clk_noc trunk on M7. Its ECO stage, however, rewrote the trunk's kept wires with the FIXED wire type, which put the router's patches of those wires at the origin and let the router lay bus wires too close to them: `routing` (101 markers), `lvs` and `drc` (59 wires missing from the GDS, 7 enclosure markers) fail, all on the trunk. The head takes that rewrite out again (commit 85ecafa): on runs/034's route database the ECO stage that keeps the trunk's wires as routed keeps every run on M7 at this width, and `lvs` and `drc` then pass (runs/035). `routing` stays open in that trial with 50 metal-spacing markers beside the trunk's 96 nm wires, and 45 with the trunk's rule at the layers' table spacing of 72 nm, which the head now gives it: the markers sit at via stacks that climb from the strip registers' pins to M7 beside the feeds, which the router places without the wide wire's spacing (runs/035). No run of the head has been made end to end. Of the project's own checks, the SLVT share passes; the clock-tree pin slew fails on one pin at SS (74.2 ps, the far load of the clk_core root net; the clk_noc turn buffers of runs/030 now pass) and the clock wire below M6 on 121.9 um (203.8 um in runs/030), none of it on the trunk. The four-state simulations of RTL and netlist and the scan shift simulation through the 12 chains pass. The run took 3 h 32 min at a peak of 13.3 GB. Release 1.0 is not made, since no run is signed off; no record or release run was made from runs/034.
+**Status: not signed off.** The last complete sign-off run is runs/038: `make signoff` from a clean clone of commit c591c9a, run end to end without a change to the clone, SIGNOFF FAIL with 28 checks passing and one failing: `electrical`, on 4 data pins over 120 ps at SS (worst 139.2 ps), on two row inputs whose hold buffers at the west-edge pins drive about 20 um to a repair buffer that legalization could place no nearer, past the band of hold buffers along the west edge. `routing`, `drc` and `lvs`, which failed in runs/034, pass: the trunk rule's spacing now allows for the router reading the kept trunk wires at the layer's default width (104 nm, runs/037). Setup is +12.6 ps at SS with aging, hold +6.5 ps, port skew 32.8 ps (clk_core) and 4.3 ps (clk_noc). Of the project's own checks, the SLVT share and the clock-tree pin slew pass (worst 56.0 ps at SS, now that the clk_core tree's top net keeps its route-stage wires on the trunk rule); the clock wire below M6 fails on 140.6 um (121.9 um in runs/034), in pieces near clock buffers' pins. The four-state simulations of RTL and netlist and the scan shift simulation through the 12 chains pass. The run took 3 h 56 min at a peak of 13.0 GB. Release 1.0 is not made, since no run is signed off; no record or release run was made from runs/038, and `runs/signoff.csv` still holds runs/030's figures.
 
 ![routed block, cells by unit, filler cells left out](doc/images/routed.png)
 
@@ -10,28 +10,28 @@ The range partitioner is one block of a sort offload accelerator. It takes one 6
 
 Every SRAM figure rests on a typical-only view and is an estimate.
 
-| target | limit | runs/034 (final database, commit 6e2993e) | runs/030 (commit 181caf9) |
+| target | limit | runs/038 (final database, commit c591c9a) | runs/034 (commit 6e2993e) |
 |---|---|---|---|
 | row rate, any key distribution | 100% | 100% (bench `+test=workload`) | 100% |
 | row latency without back-pressure | at most 18 cycles | 10 | 10 |
-| setup, SS, OCV and aging | slack at least 0 | +19.1 ps (+51.5 ps without aging) | +17.1 ps |
-| hold, every mode, SS, TT and FF | slack at least 0 | +7.0 ps (FF), +7.1 ps (SS) | +5.0 ps (FF), +13.9 ps (SS) |
-| transition, data and clock | 120 ps | none over at SS, TT and FF (114.7 ps at SS) | 2 pins over at SS (137.7 ps) |
-| clock pin slew at TT (sign-off) | 60 ps | 39.1 ps | 44.1 ps |
-| clock-tree pin slew, every corner and mode (specification) | 70 ps | **1 pin over at SS** (`clkbuf_1_1__f_clk_core/A`, 74.2 ps); 60.6 ps at FF | 2 pins over at SS and FF (73.7 ps) |
-| port skew | 50 ps / 45.5 ps from the mean | 16.7 ps clk_core, 4.1 ps clk_noc (func at SS) | 23.6 ps, 4.0 ps |
-| clock routing above the leaves | M6 and M7 only | **121.9 um below M6** (no trunk wire among it) | 203.8 um (90.0 um the trunk) |
+| setup, SS, OCV and aging | slack at least 0 | +12.6 ps (+32.1 ps without aging) | +19.1 ps |
+| hold, every mode, SS, TT and FF | slack at least 0 | +6.5 ps (FF), +7.1 ps (SS) | +7.0 ps (FF), +7.1 ps (SS) |
+| transition, data and clock | 120 ps | **4 pins over at SS** (139.2 ps, two row-input nets at the west edge) | none over (114.7 ps at SS) |
+| clock pin slew at TT (sign-off) | 60 ps | 44.5 ps | 39.1 ps |
+| clock-tree pin slew, every corner and mode (specification) | 70 ps | 56.0 ps at SS, 47.1 ps at FF | 1 pin over at SS (74.2 ps) |
+| port skew | 50 ps / 45.5 ps from the mean | 32.8 ps clk_core, 4.3 ps clk_noc (func at SS) | 16.7 ps, 4.1 ps |
+| clock routing above the leaves | M6 and M7 only | **140.6 um below M6** | 121.9 um |
 | static IR drop, bump feeds | 2% per rail | 1.10% | 1.10% |
-| DRC, LVS, routing | no error | **routing 101 markers, LVS and DRC 59 missing wires and 7 V1.M2.EN.2 markers, all on the trunk's rewritten wires**; 0 router violations | DRC 2 markers (M6.W.3); LVS pass; routing pass |
+| DRC, LVS, routing | no error | pass, pass, pass; 0 router violations | routing 101 markers, LVS and DRC 59 missing wires |
 | SLVT share | at most 28% | 0% | 0% |
 | outline | 1.6 times taller than wide | 1.600 (core 123.498 x 197.640 um) | 1.600 |
 | starting utilization | 52% | 52.0% | 52.0% |
-| signal layers | M1 to M7 | M2 to M7, 541,520 um of wire | M2 to M7, 545,351 um |
-| placed cells | about 50,000 | 44,524 (macros aside) | 44,560 |
-| power, workload | none | 84.8 mW | 84.9 mW |
+| signal layers | M1 to M7 | M2 to M7, 550,171 um of wire | M2 to M7, 541,520 um |
+| placed cells | about 50,000 | 44,998 (macros aside) | 44,524 |
+| power, workload | none | 85.3 mW | 84.8 mW |
 | RTL coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | the same |
-| scan shift, four-state simulation | every chain, no unknown control output | pass (12 chains) and pass (RTL and netlist) | pass (12 chains) and pass |
+| scan shift, four-state simulation | every chain, no unknown control output | pass (12 chains) and pass (RTL and netlist) | pass (12 chains) and pass (RTL and netlist) |
 
 ## Closed and open
 
@@ -41,13 +41,13 @@ Every SRAM figure rests on a typical-only view and is an estimate.
 | RTL, bench, reference model, coverage, mutants | frozen at db66234; pass in CI and in the full sign-off run |
 | constraints for func and shift, grade set-up | written; `sdc`, `constrained` and `exceptions` pass |
 | floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; `placement`, `macros`, `grid` and `ir` pass |
-| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034); `clocks` passes (port skew 16.7 ps, runs/034). The clk_noc turn inputs, 73.7 ps in runs/030, are within 70 ps. Open: the far load of the clk_core root net reads 74.2 ps at SS (runs/034); given the trunk's wide rule, that pin read 51.4 ps at the route stage against 56.8 ps without (runs/036), not yet in the flow |
-| routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 14 iterations in 62 min (runs/034), every trunk run on M7. Open: 121.9 um of clock wire below M6, in pieces of at most 12.6 um near pins (runs/034) |
-| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the trunk's route-stage wires; the patch stage runs three rounds and puts a BUFx6f beside a driver that repair_design leaves slow (runs/034: 0 data pins over 120 ps). Open: rewritten as FIXED wires in runs/034, the kept trunk wires failed `routing`, `lvs` and `drc`; the head keeps them as the route stage wrote them (commit 85ecafa), which at double width let the router tear up the south run (runs/032) and at three times the minimum width kept every run on M7 with `lvs` and `drc` passing (runs/035). Open: 45 to 50 metal-spacing markers between the trunk's feeds and runs and the via stacks of bus nets at the strip registers' pins (runs/035) |
-| final database, GDS, DEF, netlist, views | built by `make final` and `make views`; built and read back on the final database of runs/034 (LEF pins by name, edge and layer; both SDCs in a fresh session; the SS model within 0.9 ps of the flat block at SS with the grade set-up); not a hand-off, since that database is not signed off |
-| grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). Latest copy: runs/034-grade-report.rst |
-| hold buffers | classified on the final database of runs/022 (runs/024): 3,499 in all, 1,855 on scan shift paths inside one clock gate, 609 on the row inputs, 1,211 within 20 um of the west edge; 3,753 HB cells in runs/034, not reduced |
-| full sign-off run | runs/034: SIGNOFF FAIL, 25 checks pass; `routing`, `lvs` and `drc` fail on the trunk's rewritten wires. `runs/signoff.csv` still holds runs/030's figures (`signoff run --record`). Release 1.0 is not made |
+| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034), on the rule `clock_trunk_wide` with 104 nm spacing (runs/037), which the clk_core tree's top net shares; `clocks` passes (port skew 32.8 ps, runs/038) and every clock-tree pin is within 70 ps at SS and FF (worst 56.0 ps, runs/038) |
+| routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 10 iterations in 76 min (runs/038), every trunk run on M7; `routing`, `drc` and `lvs` pass (runs/038). Open: 140.6 um of clock wire below M6, in pieces near clock buffers' pins (runs/038) |
+| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the route-stage wires of the nets on the trunk rule; the router reads those kept wires at the layer's default width, which the rule's 104 nm spacing allows for (runs/037, runs/038); the patch stage runs three rounds and puts a BUFx6f beside a driver that repair_design leaves slow. Open: 4 data pins over 120 ps at SS (runs/038), two row-input hold buffers at the west edge whose repair buffers were legalized about 20 um away |
+| final database, GDS, DEF, netlist, views | built by `make final` and `make views`; built and read back on the final database of runs/034 (LEF pins by name, edge and layer; both SDCs in a fresh session; the SS model within 0.9 ps of the flat block at SS with the grade set-up); not built on runs/038's database; not a hand-off, since no database is signed off |
+| grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). Latest copy: runs/038-grade-report.rst; the pictures in `doc/images` (routed block, clock nets) are from runs/038 |
+| hold buffers | classified on the final database of runs/022 (runs/024): 3,499 in all, 1,855 on scan shift paths inside one clock gate, 609 on the row inputs, 1,211 within 20 um of the west edge; not reduced. The band they fill along the west edge is where runs/038's four slew misses sit |
+| full sign-off run | runs/038: SIGNOFF FAIL, 28 checks pass; `electrical` fails on 4 pins. `runs/signoff.csv` still holds runs/030's figures (`signoff run --record`). Release 1.0 is not made |
 
 Every check that has not passed stands in `signoff/pending` with its figure and cause.
 
@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/range_partitioner.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check, and closes with one `N passed, N failed` line. It took 9 min 12 s on this machine from a clean clone of commit d191733, with an empty HOME (4 passed, 0 failed); 10 min 2 s for commit 9d933e3 with two flow trials running beside it.
+It runs `signoff run signoff/range_partitioner.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check, and closes with one `N passed, N failed` line. It took 8 min 16 s on this machine from a clean clone of commit 66390ba, with an empty HOME (4 passed, 0 failed), with a flow trial running beside it.
 
 Other targets:
 
