@@ -87,7 +87,11 @@ patch rounds put in for it: ``hold21463`` (HB4xp67 at x 2.4 um, ``s_row_tdata[20
 ``hold20962`` (x 5.2 um, ``s_row_tdata[153]``) drives 18 um to ``wire26434`` at x 23.5 um. Legalization found no
 room for the new buffers nearer than about 20 um from the edge, where the hold buffers of the row inputs fill
 the rows. runs/034 had none over the limit with the same stages; this run's ECO touched 629 nets against 329.
-A fourth patch round on this run's database was started as a trial (not finished when this was written). The
+A fourth patch round on this run's final patch database, as a trial at 4 threads in a build folder of its own
+(``flow/patch.tcl`` with the fourth round reading the third's database; 1,680 s, 12.0 GB; 3 slew violations on
+its extraction, 6 buffers in 3 nets, router violations 67, 16, 12, 0), then the final stage and ``signoff run
+--only electrical``: still 4 pins over at SS, worse, ``wire26439/A`` 144.0 ps and ``hold21463/Y`` 143.7 ps. Its
+new buffers also landed away from the west edge, so more rounds of the same repair do not close it. The
 cause that the closure issue names, the hold buffers along the west edge, is not removed.
 
 Own checks

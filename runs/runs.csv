@@ -40,3 +40,4 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 036,2026-12-26,route (trial of the clk_core root net on the trunk rule),runs/034's clock-stage database at 6 threads,,,,0,0,,,,"0 router violations after 12 iterations; clkbuf_1_1__f_clk_core/A 51.4 ps at SS against 56.8 ps at runs/034's route stage (74.2 ps after its ECO reroute); 8 leaf pins over 70 ps before the leaf split against 3"
 037,2026-12-26,eco (trials of the trunk rule: feeds at minimum width; spacing at the table's plus half the difference of width),runs/035's databases at 3 threads,,,,0,0,,,,"feeds on a 32 nm rule: 10 spacing markers left, all on the runs, branch inputs 25.8 to 28.4 ps; rule spacing 104 nm with 44 neighbour nets routed again beside the kept trunk: routing, lvs and drc pass on the design; the router reads kept wires at the layer's default width"
 038,2026-12-26,signoff (make signoff from a clean clone),clean clone of c591c9a,12.6,,6.5,0,0,6379.5,,,"SIGNOFF FAIL, 28 checks pass; routing, drc and lvs pass with the trunk rule at 104 nm; electrical 4 data pins over 120 ps at SS (139.2 ps, row-input hold buffers at the west edge with repair buffers legalized about 20 um away); own checks: clock slew passes (56.0 ps at SS), clock wire below M6 140.6 um"
+039,2026-12-26,patch (trial of a fourth patch round),runs/038's third patch database at 4 threads,,,,0,0,,,,"6 buffers in 3 nets, 0 router violations; electrical still 4 pins over 120 ps at SS (wire26439/A 144.0 ps, hold21463/Y 143.7 ps): the new buffers again landed away from the west edge"

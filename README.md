@@ -43,7 +43,7 @@ Every SRAM figure rests on a typical-only view and is an estimate.
 | floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; `placement`, `macros`, `grid` and `ir` pass |
 | clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034), on the rule `clock_trunk_wide` with 104 nm spacing (runs/037), which the clk_core tree's top net shares; `clocks` passes (port skew 32.8 ps, runs/038) and every clock-tree pin is within 70 ps at SS and FF (worst 56.0 ps, runs/038) |
 | routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 10 iterations in 76 min (runs/038), every trunk run on M7; `routing`, `drc` and `lvs` pass (runs/038). Open: 140.6 um of clock wire below M6, in pieces near clock buffers' pins (runs/038) |
-| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the route-stage wires of the nets on the trunk rule; the router reads those kept wires at the layer's default width, which the rule's 104 nm spacing allows for (runs/037, runs/038); the patch stage runs three rounds and puts a BUFx6f beside a driver that repair_design leaves slow. Open: 4 data pins over 120 ps at SS (runs/038), two row-input hold buffers at the west edge whose repair buffers were legalized about 20 um away |
+| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the route-stage wires of the nets on the trunk rule; the router reads those kept wires at the layer's default width, which the rule's 104 nm spacing allows for (runs/037, runs/038); the patch stage runs three rounds and puts a BUFx6f beside a driver that repair_design leaves slow. Open: 4 data pins over 120 ps at SS (runs/038), two row-input hold buffers at the west edge whose repair buffers were legalized about 20 um away; a fourth patch round, tried on runs/038's database, left 4 pins at 144.0 ps |
 | final database, GDS, DEF, netlist, views | built by `make final` and `make views`; built and read back on the final database of runs/034 (LEF pins by name, edge and layer; both SDCs in a fresh session; the SS model within 0.9 ps of the flat block at SS with the grade set-up); not built on runs/038's database; not a hand-off, since no database is signed off |
 | grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). Latest copy: runs/038-grade-report.rst; the pictures in `doc/images` (routed block, clock nets) are from runs/038 |
 | hold buffers | classified on the final database of runs/022 (runs/024): 3,499 in all, 1,855 on scan shift paths inside one clock gate, 609 on the row inputs, 1,211 within 20 um of the west edge; not reduced. The band they fill along the west edge is where runs/038's four slew misses sit |
