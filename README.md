@@ -2,7 +2,7 @@
 
 The range partitioner is one block of a sort offload accelerator. It takes one 64-byte row per cycle at 1.0 GHz on an AXI4-Stream, finds each row's bucket in a 256-bucket splitter tree on a 64-bit key, and writes the row into its bucket's open 4 KB page, posting a descriptor for each closed page. A 576-bit read-return bus on a second clock passes through it from north to south. The block is one flat level on ASAP7 with nine SRAM macros, closed at SS, 0.63 V, 100 C with 5% OCV and a 4% end-of-life aging derate.
 
-**Status: not signed off.** The last complete sign-off run is runs/038: `make signoff` from a clean clone of commit c591c9a, run end to end without a change to the clone, SIGNOFF FAIL with 28 checks passing and one failing: `electrical`, on 4 data pins over 120 ps at SS (worst 139.2 ps), on two row inputs whose hold buffers at the west-edge pins drive about 20 um to a repair buffer that legalization could place no nearer, past the band of hold buffers along the west edge. `routing`, `drc` and `lvs`, which failed in runs/034, pass: the trunk rule's spacing now allows for the router reading the kept trunk wires at the layer's default width (104 nm, runs/037). Setup is +12.6 ps at SS with aging, hold +6.5 ps, port skew 32.8 ps (clk_core) and 4.3 ps (clk_noc). Of the project's own checks, the SLVT share and the clock-tree pin slew pass (worst 56.0 ps at SS, now that the clk_core tree's top net keeps its route-stage wires on the trunk rule); the clock wire below M6 fails on 140.6 um (121.9 um in runs/034), in pieces near clock buffers' pins. The four-state simulations of RTL and netlist and the scan shift simulation through the 12 chains pass. The run took 3 h 56 min at a peak of 13.0 GB. Release 1.0 is not made, since no run is signed off; no record or release run was made from runs/038, and `runs/signoff.csv` still holds runs/030's figures.
+**Status: not signed off.** The last complete sign-off run is runs/038: `make signoff` from a clean clone of commit c591c9a, run end to end without a change to the clone, SIGNOFF FAIL with 28 checks passing and one failing: `electrical`, on 4 data pins over 120 ps at SS (worst 139.2 ps), on two row inputs whose hold buffers at the west-edge pins drive about 20 um to a repair buffer that legalization could place no nearer, past the band of hold buffers along the west edge. `routing`, `drc` and `lvs`, which failed in runs/034, pass: the trunk rule's spacing now allows for the router reading the kept trunk wires at the layer's default width (104 nm, runs/037). Setup is +12.6 ps at SS with aging, hold +6.5 ps, port skew 32.8 ps (clk_core) and 4.3 ps (clk_noc). Of the project's own checks, the SLVT share and the clock-tree pin slew pass (worst 56.0 ps at SS, now that the clk_core tree's top net keeps its route-stage wires on the trunk rule); the clock wire below M6 fails on 140.6 um (121.9 um in runs/034), in pieces near clock buffers' pins. The four-state simulations of RTL and netlist and the scan shift simulation through the 12 chains pass. The run took 3 h 56 min at a peak of 13.0 GB. The commits after c591c9a change only records and documents. A fourth patch round, tried on runs/038's database, left the 4 pins over the limit (144.0 ps, runs/039). Release 1.0 is not made, since no run is signed off; no record or release run was made from runs/038, and `runs/signoff.csv` still holds runs/030's figures.
 
 ![routed block, cells by unit, filler cells left out](doc/images/routed.png)
 
