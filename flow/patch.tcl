@@ -42,9 +42,8 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-# kept neighbours that the legalization moved lose their wires as well
 if {[llength $changed]} {
-    lappend changed {*}[legalize_around $kept]
+    legalize_around $kept
 }
 
 set touched {}
@@ -59,7 +58,7 @@ foreach inst $changed {
         }
     }
 }
-puts "$patch_stage: [llength $changed] cells new, resized or moved, [llength $touched] nets to route again"
+puts "$patch_stage: [llength $changed] cells new or resized, [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
 
 # A round that changes nothing leaves the routed wires as they are.

@@ -215,60 +215,14 @@ proc buffer_slow_drivers {} {
 # stay locked so that their routed wires stay on their pins: a trial on the routed database of run 011 moved
 # 26,335 nets without the locks. Cells placed FIRM keep that status. New buffers on nets that cross the bus band
 # or the macros can start tens of microns from the nearest free site, so the displacement is left unbounded: the
-# placer reads the bound in microns (DPL-0005: 27,777 sites and 370 rows), which is more than the die.
-# Locked neighbours also pushed repair buffers away from their drivers where the free sites are scattered in
-# small gaps: in the hold-buffer band along the west edge, rows 20 um long had 5 to 7 um free, yet the BUFx6f
-# that the patch rounds put beside two row inputs' hold buffers were legalized 17 to 20 um east, and the
-# hold buffers then drove those 20 um at 139 ps (runs/038). The kept cells within a few microns of each new or
-# resized cell are therefore left free to shift and close up, all but the cells on clock nets (the tree's
-# buffers and gates and the registers), so that no clock wire moves. Returns the kept cells that moved, whose
-# nets need new wires, and reports how far each new cell was legalized from where the repair put it. OpenROAD
+# placer reads the bound in microns (DPL-0005: 27,777 sites and 370 rows), which is more than the die. OpenROAD
 # only.
 proc legalize_around {kept} {
-    set block [ord::get_db_block]
-    set window_x [ord::microns_to_dbu 3.0]
-    set window_y [ord::microns_to_dbu 0.6]
     set locked {}
     foreach inst $kept {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
-            set kept_inst($inst) 1
-        }
-    }
-    # the new and resized cells, where the repair put them
-    set new_cells {}
-    foreach inst [$block getInsts] {
-        if {![info exists kept_inst($inst)] && [$inst getPlacementStatus] eq "PLACED"
-            && [[$inst getMaster] getType] eq "CORE"} {
-            lappend new_cells $inst
-            set start($inst) [$inst getLocation]
-        }
-    }
-    # kept neighbours of those cells set free, but for clock cells
-    set freed {}
-    if {[llength $new_cells]} {
-        set boxes {}
-        foreach inst $new_cells {
-            set box [$inst getBBox]
-            lappend boxes [list [expr {[$box xMin] - $window_x}] [expr {[$box yMin] - $window_y}]                 [expr {[$box xMax] + $window_x}] [expr {[$box yMax] + $window_y}]]
-        }
-        foreach inst $locked {
-            set box [$inst getBBox]
-            set near 0
-            foreach window $boxes {
-                lassign $window x0 y0 x1 y1
-                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                    set near 1
-                    break
-                }
-            }
-            if {!$near || [clock_cell $inst]} {
-                continue
-            }
-            $inst setPlacementStatus PLACED
-            lappend freed $inst
-            set start($inst) [$inst getLocation]
         }
     }
     set_placement_padding -global -left 1 -right 1
@@ -277,39 +231,6 @@ proc legalize_around {kept} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set moved {}
-    foreach inst $freed {
-        if {[$inst getLocation] ne $start($inst)} {
-            lappend moved $inst
-        }
-    }
-    set far 0
-    set worst 0.0
-    foreach inst $new_cells {
-        lassign $start($inst) x0 y0
-        lassign [$inst getLocation] x1 y1
-        set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
-        set worst [expr {max($worst, $distance)}]
-        if {$distance > 5.0} {
-            incr far
-            puts [format "legalize: %s (%s) %.1f um from where the repair put it" [$inst getName] \
-                [[$inst getMaster] getName] $distance]
-        }
-    }
-    puts [format "legalize: %d new or resized cells, %d of them over 5 um from where the repair put them (worst %.1f um); %d kept neighbours set free, %d moved" \
-        [llength $new_cells] $far $worst [llength $freed] [llength $moved]]
-    return $moved
-}
-
-# A cell with a pin on a clock net: the clock tree's buffers, gates and the registers. OpenROAD only.
-proc clock_cell {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 1
-        }
-    }
-    return 0
 }
 
 # Detailed route of a repaired block. The router can stop on a pin that it finds without an access point
