@@ -19,12 +19,66 @@ tee -quiet -file $stage_dir/summary.rpt {report_worst_slack -max}
 tee -quiet -append -file $stage_dir/summary.rpt {report_worst_slack -min}
 tee -quiet -append -file $stage_dir/summary.rpt {report_check_types -max_slew -max_capacitance -violators}
 
+# A hold buffer (HB1xp67 to HB4xp67) drives its net with the strength of 0.67 of an inverter. Two row inputs'
+# hold buffers at the west-edge pins drove about 20 um to the repair buffers that the rounds placed for them,
+# at 139 ps at SS, because the legalizer found room for a BUFx6f no nearer than 17 to 20 um in the band of hold
+# buffers along the west edge, and a fourth round did the same (runs/038, runs/039); the repair buffers on
+# their way had left the paths 112 and 88 ps of hold slack at FF. A hold buffer on a net over the slew limit
+# is therefore swapped for the plain buffer of its width (HB2, HB3, HB4 to BUFx2, BUFx3, BUFx4), which needs
+# no new site, and kept where the swap leaves less hold slack than the margin at any corner. Returns the number
+# of swaps. OpenROAD only.
+proc swap_slow_hold_buffers {hold_margin} {
+    set block [ord::get_db_block]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::teeStringEnd]
+    set drivers {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match pin_name]} {
+            continue
+        }
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            error "swap: no pin $pin_name in the database"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach net_iterm [$net getITerms] {
+            if {[$net_iterm isOutputSignal] && [lsearch -exact $drivers [$net_iterm getInst]] < 0} {
+                lappend drivers [$net_iterm getInst]
+            }
+        }
+    }
+    set swaps 0
+    foreach inst $drivers {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^HB([234])xp67_(ASAP7_75t_\w+)$} $master match strength flavour]} {
+            continue
+        }
+        set name [$inst getName]
+        set before [get_property [get_pins $name/Y] slack_min]
+        replace_cell $name BUFx${strength}_$flavour
+        set after [get_property [get_pins $name/Y] slack_min]
+        if {![string is double -strict $after] || $after < $hold_margin} {
+            replace_cell $name $master
+            puts "swap: $name ($master) kept, hold slack $before ps would fall to $after ps"
+            continue
+        }
+        puts "swap: $name $master to BUFx$strength, hold slack $before to $after ps"
+        incr swaps
+    }
+    return $swaps
+}
+
 # repairs, the bus nets free as in the ECO stage
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
+puts "$patch_stage: [swap_slow_hold_buffers 10.0] hold buffers swapped for plain buffers"
 repair_routed_slew
 buffer_slow_drivers
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
