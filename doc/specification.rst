@@ -284,7 +284,7 @@ Row and write pins are ordered by bit along the middle band of the west and east
 Crossing bus
 ~~~~~~~~~~~~
 
-The bus runs down the middle of the core on M7, across the row path on M4 and M6 at right angles. Its 576 pins stand on every other M7 track (128 nm), so the band is about 74 um wide and keeps room for the M7 supply straps and the global router's reserve. At one track a bit (a band of 37 um) the router moved about 90 bits to M5. An unbuffered M5 wire of 187 um has about 60 ps of Elmore delay and 132 ps of slew, over the 120 ps limit, and the global router lays a long run on the lowest vertical layer with room, which over the macros is M5. Each bit therefore has a BUFx6f repeater at mid-span, in a channel of standard-cell rows between the row buffer's upper and lower halves (6.24 um between the macros, eight rows inside their halos). The repeaters stand under their pins in five rows of the channel, bit i in row i mod 5, which leaves each repeater 0.64 um and keeps three rows for the clk_noc trunk and for the repair buffers of the nets that cross the row buffer. Six rows of BUFx10 would have been 10 ps faster behind the repeaters, but the route stage's repair buffers then no longer fitted the channel. Each half of a bit is a run of about 98 um. Routed with its neighbours on adjacent tracks of the band, such a run reads about 100 ps of slew at SS, most of it from the wire and its coupling. The global router lays about half of the band's wire on M5 over the macros and half on M7. Taking 90% of M5's capacity there, to keep the bus on M7, whose resistance per micron is two thirds of M5's, made the router send bits round the row buffer instead: 176 bus nets had over 120 um of guides against 23 without it, some routed runs reached 196 to 224 ps, and the detailed router needed 32 iterations at the row buffer's west edge (runs/026, runs/027). The bus nets are kept from the repairs of the placement, clock and route stages and freed for the ECO and patch stages' slew repair on the extracted wires. Left to the router alone, some runs reached 196 ps at SS. A repair buffer on a run finds a site only in the channel or the strips, so these repairs can also leave a run slow (151 ps behind ``wire25554`` in runs/022; in runs/028 the four data pins over the limit were all behind BUFx3 repair buffers driving 46 to 95 um). The slew repairs on routed wires therefore use no buffer weaker than the repeater's BUFx6f, and the patch stage runs three rounds, each on the extracted wires of the round before (runs/030: 37 pins over 120 ps after the ECO's route, 2 after the patch). repair_design judges a net by its own wire estimate and left one net of 35 um behind an AO21x2 at 137.7 ps through all three rounds (runs/030); a net still over the limit whose driver is weaker than BUFx6f therefore gets a BUFx6f beside its driver (tried on runs/030's database in runs/032). The two register stages sit in strips of 11 rows near the north and south edges, bit i under its pin. Apart from the repeater channel, no cells are placed where the bus crosses the row buffer. The M7 straps cross the band at their normal pitch and take about 15% of its tracks.
+The bus runs down the middle of the core on M7, across the row path on M4 and M6 at right angles. Its 576 pins stand on every other M7 track (128 nm), so the band is about 74 um wide and keeps room for the M7 supply straps and the global router's reserve. At one track a bit (a band of 37 um) the router moved about 90 bits to M5. An unbuffered M5 wire of 187 um has about 60 ps of Elmore delay and 132 ps of slew, over the 120 ps limit, and the global router lays a long run on the lowest vertical layer with room, which over the macros is M5. Each bit therefore has a BUFx6f repeater at mid-span, in a channel of standard-cell rows between the row buffer's upper and lower halves (6.24 um between the macros, eight rows inside their halos). The repeaters stand under their pins in five rows of the channel, bit i in row i mod 5, which leaves each repeater 0.64 um and keeps three rows for the clk_noc trunk and for the repair buffers of the nets that cross the row buffer. Six rows of BUFx10 would have been 10 ps faster behind the repeaters, but the route stage's repair buffers then no longer fitted the channel. Each half of a bit is a run of about 98 um. Routed with its neighbours on adjacent tracks of the band, such a run reads about 100 ps of slew at SS, most of it from the wire and its coupling. The global router lays about half of the band's wire on M5 over the macros and half on M7. Taking 90% of M5's capacity there, to keep the bus on M7, whose resistance per micron is two thirds of M5's, made the router send bits round the row buffer instead: 176 bus nets had over 120 um of guides against 23 without it, some routed runs reached 196 to 224 ps, and the detailed router needed 32 iterations at the row buffer's west edge (runs/026, runs/027). The bus nets are kept from the repairs of the placement, clock and route stages and freed for the ECO and patch stages' slew repair on the extracted wires. Left to the router alone, some runs reached 196 ps at SS. A repair buffer on a run finds a site only in the channel or the strips, so these repairs can also leave a run slow (151 ps behind ``wire25554`` in runs/022; in runs/028 the four data pins over the limit were all behind BUFx3 repair buffers driving 46 to 95 um). The slew repairs on routed wires therefore use no buffer weaker than the repeater's BUFx6f, and the patch stage runs three rounds, each on the extracted wires of the round before (runs/030: 37 pins over 120 ps after the ECO's route, 2 after the patch). repair_design judges a net by its own wire estimate and left one net of 35 um behind an AO21x2 at 137.7 ps through all three rounds (runs/030); a net still over the limit whose driver is weaker than BUFx6f therefore gets a BUFx6f beside its driver (tried on runs/030's database in runs/032). Where the band of hold buffers along the west edge leaves no free site near the driver, such a BUFx6f was legalized up to 20 um away, and the row inputs' hold buffers then drove that distance at up to 139 ps (runs/038); the repair buffers on those nets had left them 88 to 112 ps of hold slack at FF. A hold buffer on a net over the limit is therefore first swapped in place for the plain buffer of its width, HB4xp67 to BUFx4, unless the hold slack through it would fall below 10 ps (runs/040, runs/041). The two register stages sit in strips of 11 rows near the north and south edges, bit i under its pin. Apart from the repeater channel, no cells are placed where the bus crosses the row buffer. The M7 straps cross the band at their normal pitch and take about 15% of its tracks.
 
 Macro halos and channels leave every standard-cell row either abutting nothing or wide enough for a tap cell within 30 um of every cell.
 

@@ -160,7 +160,7 @@ What limits the open classes
   beside the pin, the runs offset to a column without bus bits), or default width with a spacing rule only.
 - Each reroute of the whole block (ECO) leaves new slow bus runs, which the patch then repairs with buffers
   that find sites only in the channel and the strips; the patch's buffers may still be legalized up to 1,500
-  sites away, which the issue asks to bound.
+  sites away, a distance still to be bounded.
 - Setup margin fell from +20.7 ps (runs/022) to +2.5 ps at SS with aging; hold +6.4 ps.
 
 Record and release runs

@@ -92,7 +92,7 @@ A fourth patch round on this run's final patch database, as a trial at 4 threads
 its extraction, 6 buffers in 3 nets, router violations 67, 16, 12, 0), then the final stage and ``signoff run
 --only electrical``: still 4 pins over at SS, worse, ``wire26439/A`` 144.0 ps and ``hold21463/Y`` 143.7 ps. Its
 new buffers also landed away from the west edge, so more rounds of the same repair do not close it. The
-cause that the closure issue names, the hold buffers along the west edge, is not removed.
+cause, the band of hold buffers along the west edge, is not removed.
 
 Own checks
 ----------
