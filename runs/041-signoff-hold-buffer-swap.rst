@@ -18,9 +18,11 @@ constraints, RTL and the previous stage's database) are byte for byte those of 2
 stage; it ran the three patch rounds, the final stage, the ``signoff`` command and the own checks. This is
 therefore not one clean rebuild from an empty folder. A clean rebuild of 237651e at the same 8 threads, from
 an empty folder beside it (``make eco``), reproduced runs/038's synth netlist and its floorplan, pdn, place and
-cts databases byte for byte (sha256). Its route database differs from runs/038's as a file, but the two write
-the same DEF byte for byte, and the route stage's guides, reports and log (times aside) are equal. Its ECO
-stage was still running when this record was written.
+cts databases byte for byte (sha256). Its route and ECO databases differ from runs/038's as files, but each
+writes the same DEF byte for byte as runs/038's (OpenROAD ``write_def``), and the route stage's guides,
+reports and log (times aside) are equal; its ECO stage took 3,222 s at 13.2 GB beside the other runs. That
+rebuild was stopped after the ECO stage: the patch rounds, the final stage and the sign-off of a clean rebuild
+were not run.
 
 Stages
 ------

@@ -44,7 +44,7 @@ Release 1.0 is the routed block of runs/041 (commit 237651e; the head changes on
 Open at release (the first also stands in `signoff/pending` with its figure and cause):
 
 - clock wire above the leaf buffers below M6: 140.6 um (M5 63.2, M4 51.1, M3 24.2, M2 2.1 um), in pieces of at most 12.3 um near clock buffers' pins; three attempts (runs/025, runs/031, runs/034) reduced it from 1,928 um without reaching zero, and no cause common to the remaining pieces is found. The clock-tree pin slew, which these pieces could raise, passes (56.0 ps at SS against 70 ps).
-- the sign-off run is not one clean rebuild from an empty folder: its stages up to the ECO stage were taken by content from runs/038's build of c591c9a, whose inputs to those stages are byte for byte the release commit's; a clean rebuild of the release commit reproduced the synthesis and the floorplan, power grid, placement and clock databases byte for byte, and a route database that writes the same DEF byte for byte; it was not carried past the route stage in this record (runs/041).
+- the sign-off run is not one clean rebuild from an empty folder: its stages up to the ECO stage were taken by content from runs/038's build of c591c9a, whose inputs to those stages are byte for byte the release commit's; a clean rebuild of the release commit reproduced the synthesis and the floorplan, power grid, placement and clock databases byte for byte, and route and ECO databases that write the same DEF byte for byte; it was stopped after the ECO stage, so no clean rebuild has reached sign-off (runs/041).
 
 ## Closed and open
 
