@@ -15,10 +15,11 @@ CHECK_MACROS := $(wildcard models/fake*.sv)
 GRADE_DIR := $(BUILD)/grade
 
 .DELETE_ON_ERROR:
-.PHONY: own-checks check-vt check-clock-slew check-clock-layers clock-picture grade-report xcheck xcheck-rtl \
-    xcheck-netlist scan-shift check-selftest hold-buffers integration-figures
+.PHONY: own-checks check-vt check-clock-slew check-clock-layers clock-layer-pieces clock-picture grade-report xcheck \
+    xcheck-rtl xcheck-netlist scan-shift check-selftest hold-buffers integration-figures
 
-own-checks: check-vt check-clock-slew check-clock-layers grade-report xcheck-rtl xcheck-netlist scan-shift
+own-checks: check-vt check-clock-slew check-clock-layers clock-layer-pieces grade-report xcheck-rtl xcheck-netlist \
+    scan-shift
 
 # Run an OpenROAD script with its log in the second argument, then show the script's own lines and the errors.
 check_openroad = $(CHECK_OPENROAD) $(1) > $(2) 2>&1; status=$$?; \
@@ -57,6 +58,14 @@ $(CHECKS)/clock_layers.txt: $(CHECK_ODB) $(CHECK_SDC) $(CHECK_SESSION) scripts/c
 check-clock-layers: $(CHECKS)/clock_layers.txt
 	@grep -q '^pass ' $(CHECKS)/clock_layers.log || (grep -E '^FAIL' $(CHECKS)/clock_layers.log; exit 1)
 	@grep -E '^pass ' $(CHECKS)/clock_layers.log
+
+# Where the counted clock wire below M6 lies, piece by piece and by class: a report beside the check, which
+# fails unless its pieces add up to the check's total.
+$(CHECKS)/clock_layer_pieces.txt: $(CHECKS)/clock_layers.txt $(CHECK_ODB) flow/setup.tcl scripts/clock_layer_pieces.tcl
+	@DATABASE=$(CHECK_ODB) NETS_RESULT=$(CHECKS)/clock_nets_above_leaves.txt LAYERS_RESULT=$< PIECES_RESULT=$@ \
+	    $(call check_openroad,scripts/clock_layer_pieces.tcl,$(CHECKS)/clock_layer_pieces.log)
+
+clock-layer-pieces: $(CHECKS)/clock_layer_pieces.txt
 
 # Picture of the clock nets above the leaves by routing layer. The committed doc/images/clock_nets.png is a copy.
 CHECK_DEF := $(BUILD)/final/$(DESIGN).def
@@ -208,6 +217,8 @@ check-selftest: $(SELFTEST)/upper/clock_case.odb $(SELFTEST)/lower/clock_case.od
 	$(call expect_failure,clock_slew_unrouted,SDC=tests/cases/clock_tree_case.sdc SCRATCH_DIR=$(SELFTEST)/vt DATABASE=$(SELFTEST)/vt/vt_case.odb $(CHECK_OPENROAD) scripts/check_clock_slew.tcl,no routed net)
 	$(call expect_pass,clock_layers_upper,$(call CASE_SESSION,upper) $(CHECK_OPENROAD) scripts/check_clock_layers.tcl,^pass)
 	$(call expect_failure,clock_layers_lower,$(call CASE_SESSION,lower) $(CHECK_OPENROAD) scripts/check_clock_layers.tcl,lies below M6)
+	$(call expect_pass,clock_pieces_lower,DATABASE=$(SELFTEST)/lower/clock_case.odb NETS_RESULT=$(SELFTEST)/lower/clock_nets_above_leaves.txt LAYERS_RESULT=$(SELFTEST)/lower/clock_layers.txt PIECES_RESULT=$(SELFTEST)/lower/clock_layer_pieces.txt $(CHECK_OPENROAD) scripts/clock_layer_pieces.tcl,^pieces written)
+	$(call expect_failure,clock_pieces_wrong_total,DATABASE=$(SELFTEST)/lower/clock_case.odb NETS_RESULT=$(SELFTEST)/lower/clock_nets_above_leaves.txt LAYERS_RESULT=tests/cases/clock_layers_wrong_total.txt PIECES_RESULT=$(SELFTEST)/lower/clock_layer_pieces_wrong.txt $(CHECK_OPENROAD) scripts/clock_layer_pieces.tcl,^FAIL  the pieces add up)
 	$(call expect_failure,clock_layers_bare,$(call CASE_SESSION,bare) $(CHECK_OPENROAD) scripts/check_clock_layers.tcl,^FAIL  no clock net above the leaves)
 	$(call expect_pass,clock_picture_upper,$(PYTHON_EXE) scripts/clock_net_image.py --def $(SELFTEST)/upper/clock_case.def --nets $(SELFTEST)/upper/clock_nets_above_leaves.txt --lefs $(CHECK_LEFS) --png $(SELFTEST)/upper/clock_nets.png,drawn to)
 	$(call expect_failure,clock_picture_bare,$(PYTHON_EXE) scripts/clock_net_image.py --def $(SELFTEST)/bare/clock_case.def --nets $(SELFTEST)/bare/clock_nets_above_leaves.txt --lefs $(CHECK_LEFS) --png $(SELFTEST)/bare/clock_nets.png,^FAIL  no clock net above the leaves)
