@@ -2,7 +2,11 @@
 
 The range partitioner is one block of a sort offload accelerator. It takes one 64-byte row per cycle at 1.0 GHz on an AXI4-Stream, finds each row's bucket in a 256-bucket splitter tree on a 64-bit key, and writes the row into its bucket's open 4 KB page, posting a descriptor for each closed page. A 576-bit read-return bus on a second clock passes through it from north to south. The block is one flat level on ASAP7 with nine SRAM macros, closed at SS, 0.63 V, 100 C with 5% OCV and a 4% end-of-life aging derate.
 
-**Status: release 1.0; the `signoff` command passes, but the block is not signed off against every target of the specification,** since one of the project's own checks stays open after three attempts (clock wire below M6, below). The sign-off run is runs/041: `make signoff` of commit 237651e, SIGNOFF PASS with 28 checks passing, and `signoff run --release` on the same build, SIGNOFF PASS (28 passed) after the `--record` run. Setup is +12.6 ps at SS with OCV and aging, hold +6.6 ps at FF and +6.9 ps at SS, no data or clock pin over 120 ps (worst 107.8 ps at SS), port skew 32.8 ps (clk_core) and 4.3 ps (clk_noc), static drop 1.10%, 85.3 mW. One of the project's own checks is open: the clock wire above the leaves lies below M6 for 140.6 um in all, in pieces near clock buffers' pins, after three attempts (runs/025, runs/031, runs/034); the other own checks pass (clock-tree pin slew 56.0 ps at SS against 70, SLVT share 0%, four-state simulations of RTL and netlist, scan shift through the 12 chains). runs/041 was not one clean rebuild: its build folder was given runs/038's stage folders up to the ECO stage, whose inputs are byte for byte this commit's, and make ran the patch rounds, the final stage, the sign-off and the own checks (runs/041 says how, and how far a clean rebuild of the same commit reproduced those databases). The change from runs/038 is in the patch stage alone: a hold buffer on a net over the slew limit becomes the plain buffer of its width in place (runs/040), which cleared the 4 data pins that runs/038 failed on.
+**Status: release 1.0. The `signoff` command passes, but the block is not signed off against every target of the specification,** because one of the project's own checks stays open after three attempts (clock wire below M6, below). The sign-off run is runs/042, one clean `make signoff` of commit fade237 from an empty build folder in 1 h 58 min. It gives SIGNOFF PASS with 28 checks passing, and `signoff run --release` on the same build gives SIGNOFF PASS (28 passed) after the `--record` run.
+
+Setup is +11.7 ps at SS with OCV and aging, and hold is +4.5 ps at FF and +6.1 ps at SS. No data or clock pin exceeds 120 ps (worst 107.9 ps at SS). Port skew is 32.2 ps on clk_core and 5.1 ps on clk_noc, the static drop is 1.10%, and the workload draws 85.3 mW. Every own check passes but one: 119.7 um of the clock wire above the leaves lies below M6, in pieces near clock buffers' pins and under the M7 supply straps, after three attempts (runs/025, runs/031, runs/034). The clock-tree pin slew passes (57.9 ps at SS against 70), as do the SLVT share (0%), the four-state simulations of RTL and netlist and the scan shift through the 12 chains.
+
+runs/042 ran on a replaced machine and does not reproduce runs/041's databases of the same flow (its first global route already differs), so its figures replace runs/041's here. runs/041 stays as the earlier record.
 
 ![routed block, cells by unit, filler cells left out](doc/images/routed.png)
 
@@ -10,24 +14,24 @@ The range partitioner is one block of a sort offload accelerator. It takes one 6
 
 Every SRAM figure rests on a typical-only view and is an estimate.
 
-| target | limit | runs/041 (final database, commit 237651e) | runs/038 (commit c591c9a) |
+| target | limit | runs/042 (final database, commit fade237) | runs/041 (commit 237651e) |
 |---|---|---|---|
 | row rate, any key distribution | 100% | 100% (bench `+test=workload`) | 100% |
 | row latency without back-pressure | at most 18 cycles | 10 | 10 |
-| setup, SS, OCV and aging | slack at least 0 | +12.6 ps (+31.9 ps without aging) | +12.6 ps |
-| hold, every mode, SS, TT and FF | slack at least 0 | +6.6 ps (FF), +6.9 ps (SS), +8.9 ps (TT) | +6.5 ps (FF), +7.1 ps (SS) |
-| transition, data and clock | 120 ps | none over (107.8 ps at SS) | 4 pins over at SS (139.2 ps) |
+| setup, SS, OCV and aging | slack at least 0 | +11.7 ps (+48.8 ps without aging) | +12.6 ps |
+| hold, every mode, SS, TT and FF | slack at least 0 | +4.5 ps (FF), +6.1 ps (SS), +5.4 ps (TT) | +6.6 ps (FF), +6.9 ps (SS), +8.9 ps (TT) |
+| transition, data and clock | 120 ps | none over (107.9 ps at SS) | none over (107.8 ps) |
 | clock pin slew at TT (sign-off) | 60 ps | 44.5 ps | 44.5 ps |
-| clock-tree pin slew, every corner and mode (specification) | 70 ps | 56.0 ps at SS, 47.1 ps at FF | 56.0 ps, 47.1 ps |
-| port skew | 50 ps / 45.5 ps from the mean | 32.8 ps clk_core, 4.3 ps clk_noc (func at SS) | 32.8 ps, 4.3 ps |
-| clock routing above the leaves | M6 and M7 only | **140.6 um below M6** (open) | 140.6 um |
-| static IR drop, bump feeds | 2% per rail | 1.10% VDD, 1.03% VSS | 1.10% |
+| clock-tree pin slew, every corner and mode (specification) | 70 ps | 57.9 ps at SS, 49.1 ps at FF | 56.0 ps, 47.1 ps |
+| port skew | 50 ps / 45.5 ps from the mean | 32.2 ps clk_core, 5.1 ps clk_noc (func at SS) | 32.8 ps, 4.3 ps |
+| clock routing above the leaves | M6 and M7 only | **119.7 um below M6** (open) | 140.6 um |
+| static IR drop, bump feeds | 2% per rail | 1.10% VDD, 1.03% VSS | 1.10%, 1.03% |
 | DRC, LVS, routing | no error | pass, pass, pass; 0 router violations | pass, pass, pass |
 | SLVT share | at most 28% | 0% | 0% |
 | outline | 1.6 times taller than wide | 1.600 (core 123.498 x 197.640 um) | 1.600 |
 | starting utilization | 52% | 52.0% | 52.0% |
-| signal layers | M1 to M7 | M2 to M7, 550,130 um of wire | M2 to M7, 550,171 um |
-| placed cells | about 50,000 | 44,989 (macros aside) | 44,998 |
+| signal layers | M1 to M7 | M2 to M7, 550,046 um of wire | M2 to M7, 550,130 um |
+| placed cells | about 50,000 | 44,905 (macros aside) | 44,989 |
 | power, workload | none | 85.3 mW | 85.3 mW |
 | RTL coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | the same |
@@ -35,32 +39,29 @@ Every SRAM figure rests on a typical-only view and is an estimate.
 
 ## Release 1.0
 
-Release 1.0 is the routed block of runs/041 (commit 237651e; the head changes only records, documents and the temporary file name of `flow/stamp.sh`), handed to chip integration as:
+Release 1.0 is the routed block of runs/042 (commit fade237; later commits change only records and documents), handed to chip integration as:
 
-- the routed layout (GDS, DEF, database), the abstract LEF, the gate-level netlist, the extracted SPEF, the SDC of each mode written with plain numbers, and the timing models at SS (grade set-up with aging), TT and FF; built by `make final` and `make views`, read back by `make check-views`;
-- the grade report, runs/041-grade-report.rst (`make grade-report`), with the pictures of the routed block and of the clock nets above the leaves in `doc/images`;
-- the integration notes, `doc/integration.rst`, with figures from runs/041 (`make integration-figures`).
+- the routed layout (GDS, DEF, database), the abstract LEF, the gate-level netlist, the extracted SPEF, the SDC of each mode written with plain numbers, and the timing models at SS (grade set-up with aging), TT and FF, built by `make final` and `make views` and read back by `make check-views`;
+- the grade report, runs/042-grade-report.rst (`make grade-report`), with the pictures of the routed block and of the clock nets above the leaves in `doc/images`;
+- the integration notes, `doc/integration.rst`, with figures from runs/042 (`make integration-figures`).
 
-Open at release (the first also stands in `signoff/pending` with its figure and cause):
-
-- clock wire above the leaf buffers below M6: 140.6 um (M5 63.2, M4 51.1, M3 24.2, M2 2.1 um), in pieces of at most 12.3 um near clock buffers' pins; three attempts (runs/025, runs/031, runs/034) reduced it from 1,928 um without reaching zero, and no cause common to the remaining pieces is found. The clock-tree pin slew, which these pieces could raise, passes (56.0 ps at SS against 70 ps).
-- the sign-off run is not one clean rebuild from an empty folder: its stages up to the ECO stage were taken by content from runs/038's build of c591c9a, whose inputs to those stages are byte for byte the release commit's; a clean rebuild of the release commit reproduced the synthesis and the floorplan, power grid, placement and clock databases byte for byte, and route and ECO databases that write the same DEF byte for byte; it was stopped after the ECO stage, so no clean rebuild has reached sign-off (runs/041).
+Open at release, and standing in `signoff/pending` with its figure and cause: 119.7 um of clock wire above the leaf buffers lies below M6 (M5 51.6, M4 44.0, M3 21.7, M2 2.4 um). Of it, 90.9 um lies in 52 pieces of 1.0 to 3.6 um within 3 um of a pin of their net, where the route from a clock buffer's pin to M6 steps sideways on M2 to M5, and 23.7 um in 11 vertical M5 pieces under the M7 supply straps, where the vertical run found no M7 track (`make clock-layer-pieces`). Three attempts (runs/025, runs/031, runs/034) reduced it from 1,928 um without reaching zero. The clock-tree pin slew, which these pieces could raise, passes (57.9 ps at SS against 70 ps).
 
 ## Closed and open
 
 | item | state |
 |---|---|
-| specification, interface, integration notes, review table | written; the repeater channel has its own review rows (R10, T1 to T4); the specification's floorplan and cell figures follow the synthesis of the frozen RTL; the integration notes give pins, clock arrivals, port registers, supply and layers from runs/041 (`make integration-figures`) |
+| specification, interface, integration notes, review table | written; the repeater channel has its own review rows (R10, T1 to T4); the specification's floorplan and cell figures follow the synthesis of the frozen RTL; the integration notes give pins, clock arrivals, port registers, supply and layers from runs/042 (`make integration-figures`) |
 | RTL, bench, reference model, coverage, mutants | frozen at db66234; pass in CI and in the full sign-off run |
 | constraints for func and shift, grade set-up | written; `sdc`, `constrained` and `exceptions` pass |
 | floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; `placement`, `macros`, `grid` and `ir` pass |
-| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034), on the rule `clock_trunk_wide` with 104 nm spacing (runs/037), which the clk_core tree's top net shares; `clocks` passes (port skew 32.8 ps, runs/041) and every clock-tree pin is within 70 ps at SS and FF (worst 56.0 ps, runs/041) |
-| routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 10 iterations in 76 min (runs/038, the route database that runs/041 reuses), every trunk run on M7; `routing`, `drc` and `lvs` pass (runs/041). Open: 140.6 um of clock wire below M6, in pieces near clock buffers' pins (runs/041), after three attempts |
-| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the route-stage wires of the nets on the trunk rule; the router reads those kept wires at the layer's default width, which the rule's 104 nm spacing allows for (runs/037, runs/038); the patch stage runs three rounds, swaps a hold buffer on a slow net for the plain buffer of its width in place (runs/040) and puts a BUFx6f beside another driver that repair_design leaves slow; `electrical` passes with no pin over 120 ps (runs/041). Legalizing new buffers with their kept neighbours free cost 53 ps of setup and was reverted (runs/040) |
-| final database, GDS, DEF, netlist, views | built by `make final` and `make views` from runs/041's final database and read back by `make check-views`: the LEF's 2,323 pins by name, edge and layer, both SDCs in a fresh session without a warning and naming every port, the SS model within 0.9 ps of the flat block at SS with the grade set-up at 12 ports; the release's hand-off (runs/041) |
-| grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). Copy from the sign-off run: runs/041-grade-report.rst; the pictures in `doc/images` (routed block, clock nets) are from runs/041 |
-| hold buffers | classified on the final database of runs/022 (runs/024): 3,499 in all, 1,855 on scan shift paths inside one clock gate, 609 on the row inputs, 1,211 within 20 um of the west edge; not reduced. Two of them, on slow nets, are swapped for plain buffers by the patch stage (runs/041) |
-| full sign-off run | runs/041: SIGNOFF PASS, 28 checks pass; `--record` run SIGNOFF PASS (`runs/signoff.csv`, 631c329); `--release` run SIGNOFF PASS, 28 passed. Not one clean rebuild: stages up to the ECO stage reused by content from runs/038's build (runs/041) |
+| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034), on the rule `clock_trunk_wide` with 104 nm spacing (runs/037), which the clk_core tree's top net shares; `clocks` passes (port skew 32.2 ps, runs/042) and every clock-tree pin is within 70 ps at SS and FF (worst 57.9 ps, runs/042) |
+| routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 7 iterations in 40 min (runs/042), every trunk run on M7; `routing`, `drc` and `lvs` pass (runs/042). Open: 119.7 um of clock wire below M6, in pieces near clock buffers' pins and under the M7 straps (runs/042), after three attempts |
+| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the route-stage wires of the nets on the trunk rule; the router reads those kept wires at the layer's default width, which the rule's 104 nm spacing allows for (runs/037, runs/038); the patch stage runs three rounds, swaps a hold buffer on a slow net for the plain buffer of its width in place (runs/040) and puts a BUFx6f beside another driver that repair_design leaves slow; `electrical` passes with no pin over 120 ps (runs/041, runs/042). Legalizing new buffers with their kept neighbours free cost 53 ps of setup and was reverted (runs/040) |
+| final database, GDS, DEF, netlist, views | built by `make final` and `make views` from runs/042's final database and read back by `make check-views`: the LEF's 2,323 pins by name, edge and layer, both SDCs in a fresh session without a warning and naming every port, the SS model within 1.0 ps of the flat block at SS with the grade set-up at 12 ports; the release's hand-off (runs/042) |
+| grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). Copy from the sign-off run: runs/042-grade-report.rst; the pictures in `doc/images` (routed block, clock nets) are from runs/042 |
+| hold buffers | classified on the final database of runs/022 (runs/024): 3,499 in all, 1,855 on scan shift paths inside one clock gate, 609 on the row inputs, 1,211 within 20 um of the west edge; not reduced. The patch stage swaps one on a slow net for a plain buffer in runs/042 (two in runs/041) |
+| full sign-off run | runs/042: one clean `make signoff` of fade237 from an empty build folder, SIGNOFF PASS, 28 checks pass; `--record` run SIGNOFF PASS (`runs/signoff.csv`, e674270); `--release` run SIGNOFF PASS, 28 passed. The own check of clock wire below M6 fails (119.7 um), so make ends with status 2 |
 
 Every check that has not passed stands in `signoff/pending` with its figure and cause.
 
