@@ -44,3 +44,4 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 040,2026-12-26,eco and patch (trials of legalizing new cells beside their drivers; a swap of slow hold buffers),runs/038's route and second patch databases at 8 and 6 threads,,,,0,,,,,"kept neighbours freed: the row input's BUFx6f 0.8 um from its driver, but the ECO moved 1,434 kept cells (up to 15.9 um) and its extraction read setup -46.4 ps: reverted; a bounded second pass found no place within 3 or 8 um (DPL-0036); hold21463 HB4xp67 to BUFx4 in place: 164.6 to 31.7 ps at SS, hold slack 112.3 to 63.8 ps"
 041,2026-12-26,signoff (make signoff; stages to the ECO reused by content from runs/038's build),clone of 237651e,12.6,,6.6,0,0,6378.2,,,"SIGNOFF PASS, 28 checks pass; electrical 0 pins over (107.8 ps at SS) after the patch stage swapped 2 hold buffers; record run SIGNOFF PASS; own checks pass but clock wire below M6 140.6 um"
 042,2026-12-27,signoff (make signoff from a clean clone with an empty build folder),clean clone of fade237,11.7,,4.5,0,0,6366.9,,,"SIGNOFF PASS, 28 checks pass, in one make of 1 h 58 min; record and release runs SIGNOFF PASS; own checks pass but clock wire below M6 119.7 um (pending); on a replaced machine, databases differ from runs/041 from the first global route on"
+043,2026-12-27,route to final (trial: clock guides off the supply straps; counted clock nets routed again),runs/042 clock-stage database; route at 4 threads then eco to final at 8,-2.9,,,0,,,,,"clock wire below M6 on the final database 56.8 um (119.7 in runs/042), none under straps; route stage 44.8 um (120.2); signoff --only: electrical and routing pass, slack fails at SS (-2.9 ps, 1 endpoint): not taken into the flow"

@@ -4,7 +4,7 @@ The range partitioner is one block of a sort offload accelerator. It takes one 6
 
 **Status: release 1.0. The `signoff` command passes, but the block is not signed off against every target of the specification,** because one of the project's own checks stays open after three attempts (clock wire below M6, below). The sign-off run is runs/042, one clean `make signoff` of commit fade237 from an empty build folder in 1 h 58 min. It gives SIGNOFF PASS with 28 checks passing, and `signoff run --release` on the same build gives SIGNOFF PASS (28 passed) after the `--record` run.
 
-Setup is +11.7 ps at SS with OCV and aging, and hold is +4.5 ps at FF and +6.1 ps at SS. No data or clock pin exceeds 120 ps (worst 107.9 ps at SS). Port skew is 32.2 ps on clk_core and 5.1 ps on clk_noc, the static drop is 1.10%, and the workload draws 85.3 mW. Every own check passes but one: 119.7 um of the clock wire above the leaves lies below M6, in pieces near clock buffers' pins and under the M7 supply straps, after three attempts (runs/025, runs/031, runs/034). The clock-tree pin slew passes (57.9 ps at SS against 70), as do the SLVT share (0%), the four-state simulations of RTL and netlist and the scan shift through the 12 chains.
+Setup is +11.7 ps at SS with OCV and aging, and hold is +4.5 ps at FF and +6.1 ps at SS. No data or clock pin exceeds 120 ps (worst 107.9 ps at SS). Port skew is 32.2 ps on clk_core and 5.1 ps on clk_noc, the static drop is 1.10%, and the workload draws 85.3 mW. Every own check passes but one: 119.7 um of the clock wire above the leaves lies below M6, in pieces near clock buffers' pins and under the M7 supply straps, after three attempts (runs/025, runs/031, runs/034) and a fourth that halved it but cost setup margin (runs/043). The clock-tree pin slew passes (57.9 ps at SS against 70), as do the SLVT share (0%), the four-state simulations of RTL and netlist and the scan shift through the 12 chains.
 
 runs/042 ran on a replaced machine and does not reproduce runs/041's databases of the same flow (its first global route already differs), so its figures replace runs/041's here. runs/041 stays as the earlier record.
 
@@ -45,7 +45,7 @@ Release 1.0 is the routed block of runs/042 (commit fade237; later commits chang
 - the grade report, runs/042-grade-report.rst (`make grade-report`), with the pictures of the routed block and of the clock nets above the leaves in `doc/images`;
 - the integration notes, `doc/integration.rst`, with figures from runs/042 (`make integration-figures`).
 
-Open at release, and standing in `signoff/pending` with its figure and cause: 119.7 um of clock wire above the leaf buffers lies below M6 (M5 51.6, M4 44.0, M3 21.7, M2 2.4 um). Of it, 90.9 um lies in 52 pieces of 1.0 to 3.6 um within 3 um of a pin of their net, where the route from a clock buffer's pin to M6 steps sideways on M2 to M5, and 23.7 um in 11 vertical M5 pieces under the M7 supply straps, where the vertical run found no M7 track (`make clock-layer-pieces`). Three attempts (runs/025, runs/031, runs/034) reduced it from 1,928 um without reaching zero. The clock-tree pin slew, which these pieces could raise, passes (57.9 ps at SS against 70 ps).
+Open at release, and standing in `signoff/pending` with its figure and cause: 119.7 um of clock wire above the leaf buffers lies below M6 (M5 51.6, M4 44.0, M3 21.7, M2 2.4 um). Of it, 90.9 um lies in 52 pieces of 1.0 to 3.6 um within 3 um of a pin of their net, where the route from a clock buffer's pin to M6 steps sideways on M2 to M5, and 23.7 um in 11 vertical M5 pieces under the M7 supply straps, where the vertical run found no M7 track (`make clock-layer-pieces`). Three attempts (runs/025, runs/031, runs/034) reduced it from 1,928 um without reaching zero. A fourth, run after the release in a clone with the change in runs/043-clock-guides-reroute.patch, kept the clock nets' guides off the supply straps and routed the counted nets again: it cleared the pieces under straps and left 56.8 um on its final database, but setup at SS fell from +11.7 to -2.9 ps, so it is not in the flow (runs/043). The clock-tree pin slew, which these pieces could raise, passes (57.9 ps at SS against 70 ps).
 
 ## Closed and open
 
@@ -56,7 +56,7 @@ Open at release, and standing in `signoff/pending` with its figure and cause: 11
 | constraints for func and shift, grade set-up | written; `sdc`, `constrained` and `exceptions` pass |
 | floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; `placement`, `macros`, `grid` and `ir` pass |
 | clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034), on the rule `clock_trunk_wide` with 104 nm spacing (runs/037), which the clk_core tree's top net shares; `clocks` passes (port skew 32.2 ps, runs/042) and every clock-tree pin is within 70 ps at SS and FF (worst 57.9 ps, runs/042) |
-| routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 7 iterations in 40 min (runs/042), every trunk run on M7; `routing`, `drc` and `lvs` pass (runs/042). Open: 119.7 um of clock wire below M6, in pieces near clock buffers' pins and under the M7 straps (runs/042), after three attempts |
+| routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 7 iterations in 40 min (runs/042), every trunk run on M7; `routing`, `drc` and `lvs` pass (runs/042). Open: 119.7 um of clock wire below M6, in pieces near clock buffers' pins and under the M7 straps (runs/042), after three attempts; a fourth trial (guides off the supply straps, counted nets routed again) reached 56.8 um with setup at -2.9 ps and is not in the flow (runs/043) |
 | ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the route-stage wires of the nets on the trunk rule; the router reads those kept wires at the layer's default width, which the rule's 104 nm spacing allows for (runs/037, runs/038); the patch stage runs three rounds, swaps a hold buffer on a slow net for the plain buffer of its width in place (runs/040) and puts a BUFx6f beside another driver that repair_design leaves slow; `electrical` passes with no pin over 120 ps (runs/041, runs/042). Legalizing new buffers with their kept neighbours free cost 53 ps of setup and was reverted (runs/040) |
 | final database, GDS, DEF, netlist, views | built by `make final` and `make views` from runs/042's final database and read back by `make check-views`: the LEF's 2,323 pins by name, edge and layer, both SDCs in a fresh session without a warning and naming every port, the SS model within 1.0 ps of the flat block at SS with the grade set-up at 12 ports; the release's hand-off (runs/042) |
 | grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). Copy from the sign-off run: runs/042-grade-report.rst; the pictures in `doc/images` (routed block, clock nets) are from runs/042 |
