@@ -15,7 +15,10 @@ module rp_row_buffer (
   logic         slot_clock;
   logic [6:0]   write_slot;
   logic [6:0]   read_slot;
-  logic         read_bank;
+  (* keep *) logic read_bank_0;
+  (* keep *) logic read_bank_1;
+  (* keep *) logic read_bank_2;
+  (* keep *) logic read_bank_3;
   logic         even_enable;
   logic         even_write;
   logic [5:0]   even_address;
@@ -98,13 +101,40 @@ module rp_row_buffer (
     .read_data    (odd_data[511:256])
   );
 
-  // bank of the last read
+  // bank of the last read, one copy for each 128-bit slice of the read mux
+  // a single register for all 512 bits was the worst setup path at sign-off, through a chain of six
+  // buffers (runs/042); keep stops synthesis from merging the copies
+  (* keep *)
   always_ff @(posedge clk) begin
     if (read_access) begin
-      read_bank <= read_slot[0];
+      read_bank_0 <= read_slot[0];
     end
   end
 
-  assign read_data = read_bank ? odd_data : even_data;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (read_access) begin
+      read_bank_1 <= read_slot[0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (read_access) begin
+      read_bank_2 <= read_slot[0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (read_access) begin
+      read_bank_3 <= read_slot[0];
+    end
+  end
+
+  assign read_data[127:0] = read_bank_0 ? odd_data[127:0] : even_data[127:0];
+  assign read_data[255:128] = read_bank_1 ? odd_data[255:128] : even_data[255:128];
+  assign read_data[383:256] = read_bank_2 ? odd_data[383:256] : even_data[383:256];
+  assign read_data[511:384] = read_bank_3 ? odd_data[511:384] : even_data[511:384];
 
 endmodule
