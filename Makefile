@@ -51,8 +51,8 @@ endef
 
 $(eval $(call openroad_stage,floorplan,,$(BUILD)/synth/$(DESIGN).v))
 $(eval $(call openroad_stage,pdn,,$(BUILD)/floorplan/$(DESIGN).odb))
-$(eval $(call openroad_stage,place,$(SDC) flow/layout_image.py,$(BUILD)/pdn/$(DESIGN).odb))
-$(eval $(call openroad_stage,cts,$(SDC),$(BUILD)/place/$(DESIGN).odb))
+$(eval $(call openroad_stage,place,$(SDC) flow/layout_image.py flow/mirror.tcl,$(BUILD)/pdn/$(DESIGN).odb))
+$(eval $(call openroad_stage,cts,$(SDC) flow/mirror.tcl,$(BUILD)/place/$(DESIGN).odb))
 $(eval $(call openroad_stage,route,$(SDC) flow/route_layers.tcl,$(BUILD)/cts/$(DESIGN).odb))
 $(eval $(call openroad_stage,eco,$(SDC) flow/route_layers.tcl scripts/extract_parasitics.tcl scripts/timing_session.tcl,$(BUILD)/route/$(DESIGN).odb))
 $(eval $(call openroad_stage,patch,$(SDC) flow/route_layers.tcl scripts/extract_parasitics.tcl scripts/timing_session.tcl,$(BUILD)/eco/$(DESIGN).odb))
@@ -79,10 +79,12 @@ clean-flow:
 FORCE:
 
 # Sign-off: the whole flow, the sign-off command and the project's own checks. Both run, every own check runs
-# even when one fails (-k), and any failure fails the target.
+# even when one fails (-k), and any failure fails the target. The processor and the tool versions are written
+# beside the build for the run record.
 SIGNOFF_OUT := build/signoff/full
 
 signoff: $(BUILD)/final/$(DESIGN).odb
+	@scripts/machine.sh > $(BUILD)/machine.txt
 	@status=0; \
 	signoff run -j 8 signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \

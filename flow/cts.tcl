@@ -535,7 +535,7 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
+mirror_in_child $stage_dir
 check_placement -verbose
 
 # The trunk's runs are about 100 um on M7, which the crossing bus uses as well: routed at the default width

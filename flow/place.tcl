@@ -360,7 +360,7 @@ repair_timing -setup -skip_last_gasp
 global_connect
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
+mirror_in_child $stage_dir
 check_placement -verbose
 estimate_parasitics -placement
 

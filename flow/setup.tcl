@@ -233,6 +233,28 @@ proc legalize_around {kept} {
     }
 }
 
+# Mirroring of the placed cells, in an OpenROAD process of its own that reads the database afresh. The mirroring
+# breaks ties between nets of equal length in the order of their memory addresses, which changed from run to
+# run within one session: two runs of the clock stage on the same placement mirrored one register differently
+# and gave two databases (runs/044). A freshly read database gave one result in 40 of 40 runs.
+# OpenROAD only.
+proc mirror_in_child {stage_dir} {
+    set block [ord::get_db_block]
+    write_db $stage_dir/mirror_input.odb
+    puts [exec env MIRROR_INPUT=$stage_dir/mirror_input.odb MIRROR_OUTPUT=$stage_dir/mirror_orients.txt \
+        openroad -no_init -threads 1 -exit flow/mirror.tcl 2>@1]
+    set orients [open $stage_dir/mirror_orients.txt]
+    while {[gets $orients line] >= 0} {
+        lassign $line name orient
+        set inst [$block findInst $name]
+        if {[$inst getOrient] ne $orient} {
+            $inst setLocationOrient $orient
+        }
+    }
+    close $orients
+    file delete $stage_dir/mirror_input.odb $stage_dir/mirror_orients.txt
+}
+
 # Detailed route of a repaired block. The router can stop on a pin that it finds without an access point
 # (DRT-1231), also on a net that the repairs left alone (runs/019). That net's wires are taken off as well and
 # the route is run again. OpenROAD only.
