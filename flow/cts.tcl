@@ -84,6 +84,58 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Leaves whose registers lie more than 40 um apart are split among copies of their leaf buffer, one for each
+# group of registers within 20 um, on the same net above. The tree builder skips its sink clustering on small
+# trees, and the leaf buffers of clk_core_regs (35 registers) drove registers up to 136 um apart. The ECO stage
+# split those after routing behind a buffer of its own, an unbalanced stage that put 52.9 ps on the launch
+# clock of the worst setup path (runs/042). A copy keeps the leaf's depth.
+set leaf_copies 0
+foreach net [$block getNets] {
+    set sinks [leaf_register_pins $net]
+    set driver [$net getFirstOutput]
+    if {[llength $sinks] < 2 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set widest 0
+    foreach first $sinks {
+        foreach second $sinks {
+            set widest [expr {max($widest, abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2]))}]
+        }
+    }
+    if {$widest <= 40 * $dbu} {
+        continue
+    }
+    set groups [group_by_reach $sinks [expr {20 * $dbu}]]
+    set leaf_buffer [$driver getInst]
+    set above [[$leaf_buffer findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        if {$index == 0} {
+            $leaf_buffer setLocation $x $y
+        } else {
+            set copy [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_copy$index]
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect $above
+            set leaf_net [odb::dbNet_create $block [$net getName]_copy$index]
+            $leaf_net setSigType CLOCK
+            [$copy findITerm Y] connect $leaf_net
+            foreach sink $group {
+                set iterm [$block findITerm [lindex $sink 0]]
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            incr leaf_copies
+        }
+        incr index
+    }
+    puts [format "%s: %d registers over %.1f um on %d leaves" [$net getName] [llength $sinks] \
+        [expr {$widest / double($dbu)}] [llength $groups]]
+}
+puts "clock leaves: $leaf_copies leaf buffer copies"
+
 # nets of a clock tree below a net, through buffers, inverters and clock gates
 proc clock_tree_nets {net} {
     set nets [list $net]
@@ -414,35 +466,38 @@ proc worst_load_slew {net} {
     }
     return $worst
 }
-set clock_nets {}
-foreach port {clk_core clk_noc} {
-    lappend clock_nets {*}[clock_tree_nets [[$block findBTerm $port] getNet]]
-}
-set resized 0
-for {set round 0} {$round < 4} {incr round} {
-    set changed 0
-    foreach net $clock_nets {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [worst_load_slew $net] <= $sizing_target} {
-            continue
-        }
-        set inst [$driver getInst]
-        if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size suffix]} {
-            continue
-        }
-        set index [lsearch $clock_sizes $size]
-        if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
-            replace_cell [$inst getName] [lindex $clock_sizes [expr {$index + 1}]]_$suffix
-            incr resized
-            set changed 1
-        }
+proc size_clock_drivers {clock_sizes sizing_target} {
+    set clock_nets {}
+    foreach port {clk_core clk_noc} {
+        lappend clock_nets {*}[clock_tree_nets [[[ord::get_db_block] findBTerm $port] getNet]]
     }
-    if {!$changed} {
-        break
+    set resized 0
+    for {set round 0} {$round < 4} {incr round} {
+        set changed 0
+        foreach net $clock_nets {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [worst_load_slew $net] <= $sizing_target} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size suffix]} {
+                continue
+            }
+            set index [lsearch $clock_sizes $size]
+            if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
+                replace_cell [$inst getName] [lindex $clock_sizes [expr {$index + 1}]]_$suffix
+                incr resized
+                set changed 1
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        estimate_parasitics -placement
     }
-    estimate_parasitics -placement
+    return $resized
 }
-puts "clock drivers resized: $resized"
+puts "clock drivers resized: [size_clock_drivers $clock_sizes $sizing_target]"
 
 set clock_net [[$block findBTerm clk_core] getNet]
 set target 0.0
@@ -453,6 +508,62 @@ foreach group [clock_groups $clock_net] {
 }
 set tolerance 8.0
 set delay_step 25.0
+
+# supply strap pairs on the clock layers, each as the span that it covers across its layer
+set strap_pairs [dict create M6 {} M7 {}]
+foreach layer_name {M6 M7} {
+    set spans {}
+    foreach supply {VDD VSS} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+                    lappend spans [expr {$layer_name eq "M7" ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+                }
+            }
+        }
+    }
+    set pairs {}
+    foreach span [lsort -integer -index 0 $spans] {
+        if {[llength $pairs] && [lindex $span 0] - [lindex $pairs end 1] < $dbu / 2} {
+            lset pairs end 1 [expr {max([lindex $pairs end 1], [lindex $span 1])}]
+        } else {
+            lappend pairs $span
+        }
+    }
+    dict set strap_pairs $layer_name $pairs
+}
+set strap_margin [expr {$dbu / 10}]
+proc strap_shift {low high pairs margin} {
+    foreach pair $pairs {
+        lassign $pair pair_low pair_high
+        if {$high > $pair_low - $margin && $low < $pair_high + $margin} {
+            set down [expr {$pair_low - $margin - $high}]
+            set up [expr {$pair_high + $margin - $low}]
+            return [expr {-$down < $up ? $down : $up}]
+        }
+    }
+    return 0
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# A group's delay buffers stand in a line along the row ahead of its input, a cell and the padding apart, the
+# last beside the input, and the line moves off any strap pair above it. A gate's feed buffer heads the line.
+# Dropped on one spot, they were spread 1 to 3 um apart over several rows by the legalizer, and the router laid
+# those short nets on M3 and M4 (runs/043). Returns the place of the line's first cell, lead wide ahead of the
+# buffers.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set delay_pitch [expr {[[[ord::get_db] findMaster BUFx2_ASAP7_75t_L] getWidth] + 2 * $site_width}]
+proc delay_line_start {box count lead} {
+    global delay_pitch strap_pairs strap_margin row_height core_area
+    set x [expr {max([$core_area xMin], [$box xMin] - $count * $delay_pitch - $lead)}]
+    set x [expr {$x + [strap_shift $x [$box xMin] [dict get $strap_pairs M7] $strap_margin]}]
+    set y [$box yMin]
+    set dy [strap_shift $y [expr {$y + $row_height}] [dict get $strap_pairs M6] $strap_margin]
+    if {$dy != 0} {
+        set y [expr {$y + ($dy > 0 ? 1 : -1) * $row_height * int(ceil(abs($dy) / double($row_height)))}]
+    }
+    return [list $x $y]
+}
 
 # The row input registers are brought 45 ps ahead of the target, inside the port skew limit of 50 ps. Their
 # inputs may change at the mean clock arrival, so their clock latency past it must be covered by hold
@@ -473,11 +584,20 @@ for {set round 0} {$round < 4} {incr round} {
         if {$early <= $tolerance} {
             continue
         }
-        set box [[$input getInst] getBBox]
-        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-        for {set index 0} {$index < max(1, int($early / $delay_step))} {incr index} {
+        set count [expr {max(1, int($early / $delay_step))}]
+        set feeder [[[$input getNet] getFirstOutput] getInst]
+        if {[string match clock_gate_feed* [$feeder getName]]} {
+            set feeder_width [expr {[[$feeder getMaster] getWidth] + 2 * $site_width}]
+            lassign [delay_line_start [[$input getInst] getBBox] $count $feeder_width] x y
+            $feeder setLocation $x $y
+            set x [expr {$x + $feeder_width}]
+        } else {
+            lassign [delay_line_start [[$input getInst] getBBox] $count 0] x y
+        }
+        for {set index 0} {$index < $count} {incr index} {
             insert_buffer -load_pins [get_pins [pin_name $input]] -buffer_cell BUFx2_ASAP7_75t_L \
-                -location $location -buffer_name clock_delay
+                -location [list [ord::dbu_to_microns [expr {$x + $index * $delay_pitch}]] [ord::dbu_to_microns $y]] \
+                -buffer_name clock_delay
             incr delay_buffers
         }
         set changed 1
@@ -502,16 +622,115 @@ for {set round 0} {$round < 4} {incr round} {
         break
     }
     set input [expr {$north_arrival < $south_arrival ? $north_input : $south_input}]
-    set box [[$input getInst] getBBox]
-    for {set index 0} {$index < max(1, int($early / $delay_step))} {incr index} {
+    set count [expr {max(1, int($early / $delay_step))}]
+    lassign [delay_line_start [[$input getInst] getBBox] $count 0] x y
+    for {set index 0} {$index < $count} {incr index} {
         insert_buffer -load_pins [get_pins [pin_name $input]] -buffer_cell BUFx2_ASAP7_75t_L \
-            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] -buffer_name clock_delay
+            -location [list [ord::dbu_to_microns [expr {$x + $index * $delay_pitch}]] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_delay
     }
     estimate_parasitics -placement
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
+
+# clock cells clear of the supply straps
+# A tree cell with a pin under a pair of M7 straps (1.31 um, every 10.8 um) or of M6 straps (0.67 um, every
+# 5.4 um) finds no track above the pin for its stack to the clock layers, and the router stepped sideways on
+# M3 to M5 beside it, once for 39 um under the pair (clock nets routed alone, runs/045). Such a cell moves
+# clear of the pair, the shorter way, and is legalized there with every other cell held in place and the
+# pairs blocked for the legalizer, which otherwise put most of them back into the places that they had left.
+set stack_pins [dict create]
+foreach port {clk_core clk_noc} {
+    foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
+        set above_leaves 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                set above_leaves 0
+            }
+        }
+        if {$above_leaves} {
+            foreach iterm [$net getITerms] {
+                if {![string match clk_noc_* [[$iterm getInst] getName]]} {
+                    dict lappend stack_pins [$iterm getInst] $iterm
+                }
+            }
+        }
+    }
+}
+for {set round 1} {1} {incr round} {
+    set moved [dict create]
+    dict for {inst iterms} $stack_pins {
+        set boxes [lmap iterm $iterms {$iterm getBBox}]
+        set dx [strap_shift [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+            [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [dict get $strap_pairs M7] $strap_margin]
+        set dy [strap_shift [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+            [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] [dict get $strap_pairs M6] $strap_margin]
+        if {$dx != 0 || $dy != 0} {
+            dict set moved $inst [list $dx $dy]
+        }
+    }
+    puts "clock cells with a pin under supply straps, round $round: [dict size $moved]"
+    if {![dict size $moved] || $round > 2} {
+        break
+    }
+    set origins [dict create]
+    dict for {inst shift} $moved {
+        lassign $shift dx dy
+        if {$dy != 0} {
+            set dy [expr {($dy > 0 ? 1 : -1) * $row_height * int(ceil(abs($dy) / double($row_height)))}]
+        }
+        lassign [$inst getLocation] x y
+        dict set origins $inst [list $x $y]
+        $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $moved $inst]} {
+            lappend held $inst
+        }
+    }
+    set blockages {}
+    foreach layer_name {M6 M7} {
+        foreach pair [dict get $strap_pairs $layer_name] {
+            lassign $pair low high
+            if {$layer_name eq "M7"} {
+                set box [list [expr {$low - $strap_margin}] [$core_area yMin] [expr {$high + $strap_margin}] [$core_area yMax]]
+            } else {
+                set box [list [$core_area xMin] [expr {$low - $strap_margin}] [$core_area xMax] [expr {$high + $strap_margin}]]
+            }
+            lappend blockages [odb::dbBlockage_create $block {*}$box]
+        }
+    }
+    legalize_around $held
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+
+    # A cell that found room only further away goes back: a BUFx24 moved 13 um took its far load to 76.7 ps.
+    set returned {}
+    dict for {inst origin} $origins {
+        lassign $origin x y
+        lassign [$inst getLocation] new_x new_y
+        if {abs($new_x - $x) + abs($new_y - $y) > 3 * $dbu} {
+            $inst setLocation $x $y
+            lappend returned $inst
+        }
+    }
+    if {[llength $returned]} {
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[lsearch -exact $returned $inst] < 0} {
+                lappend held $inst
+            }
+        }
+        legalize_around $held
+    }
+    puts "clock cells moved back: [llength $returned]"
+}
+estimate_parasitics -placement
+puts "clock drivers resized after the moves: [size_clock_drivers $clock_sizes $sizing_target]"
 estimate_parasitics -placement
 
 # Electrical repair sees the test inputs free, so that scan_mode, held by case analysis, also gets its buffers

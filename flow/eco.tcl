@@ -40,7 +40,16 @@ global_route -start_incremental
 # and sets up the placement grid for the new buffers. The clock stage splits on the placement estimate, which
 # reads lower than the routed wires.
 detailed_placement
-puts "eco: [split_slow_clock_leaves 65.0 20 clock_split] clock leaf buffers"
+set leaf_splits [split_slow_clock_leaves 65.0 20 clock_split]
+puts "eco: [llength $leaf_splits] clock leaf buffers"
+
+# The new leaf buffers' delays, with their new nets not yet extracted (pin loads only).
+foreach item $leaf_splits {
+    set name [[lindex $item 0] getName]
+    puts [format "eco: %s adds %.1f ps ahead of %d registers" $name \
+        [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}] \
+        [llength [lindex $item 1]]]
+}
 
 # The bus nets are free for this repair only. Each has its repeater, yet left to the router alone some runs
 # reached 196 ps at SS (runs/026), and in the first ECO of the new power grid two were over the limit
@@ -105,28 +114,31 @@ foreach net [$block getNets] {
         incr touched
     }
 }
-# The nets on the clock trunk rule, the only ones with a non-default rule (the clk_noc trunk's and the clk_core
-# tree's top net), keep the route stage's wires when the repairs left their pins alone: the clk_noc trunk's
-# cells are fixed and kept from the repairs, and routed again with every other net, its root's run went to M5
-# at the default width (90.0 um, runs/030) where the route stage had laid it on M7 at double width; the clk_core
-# top net, routed again, rose from 56.8 to 74.2 ps at its far load (runs/034). The router reads these kept
-# wires at the layer's default width, which the rule's spacing allows for (clock stage).
+# The clock nets above the leaves keep the route stage's wires when the repairs left their pins alone. The
+# clk_noc trunk, routed again with every other net, went to M5 at the default width (90.0 um, runs/030) where
+# the route stage had laid it on M7 at the trunk rule's width, and the clk_core top net rose from 56.8 to
+# 74.2 ps at its far load (runs/034). The other tree nets, routed again, changed their clock arrivals from the
+# ones that the repairs had timed, and left 55.1 um of wire below M6 where the route stage's rounds had left
+# 44.8 um (runs/043). The router reads the kept wires at the layer's default width, which the trunk rule's
+# spacing allows for (clock stage).
 set kept_wires 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    if {[$net getNonDefaultRule] ne "NULL" && [info exists before([$net getName])] && $before([$net getName]) eq [net_pins $net]} {
+    if {([$net getNonDefaultRule] ne "NULL" || [clock_net_above_leaves $net])
+        && [info exists before([$net getName])] && $before([$net getName]) eq [net_pins $net]} {
         incr kept_wires
         continue
     }
     odb::dbWire_destroy [$net getWire]
 }
-puts "eco: $touched nets touched, every net routed again but the $kept_wires nets on the clock trunk rule"
+puts "eco: $touched nets touched, every net routed again but $kept_wires clock nets above the leaves"
 global_route -end_incremental -allow_congestion
 global_route_with_clock_layers $stage_dir/congestion.rpt
 
 route_repaired $stage_dir 4
+reroute_low_clock_nets $stage_dir 1
 fill_and_count $stage_dir
 
 write_db $stage_dir/$design.odb

@@ -49,6 +49,9 @@ check_antennas -report_file $stage_dir/antenna.rpt
 
 # detailed route
 detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -drc_report_iter_step 5 -verbose 1
+# A second round of routing the clock nets again changed nothing (runs/043).
+write_db $stage_dir/detailed_route.odb
+reroute_low_clock_nets $stage_dir 1
 
 fill_and_count $stage_dir
 

@@ -284,6 +284,92 @@ proc route_repaired {stage_dir attempts} {
     }
 }
 
+# Clock nets above the leaves with wire below M6 that the project's check counts: a piece longer than 1 um, or
+# longer than 2 um where it touches one of the net's pins. Returns each net with its counted length in um.
+# OpenROAD only.
+proc clock_nets_below_clock_layers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set lowest_clock_level [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set drives_tree 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                set drives_tree 1
+            }
+        }
+        if {!$drives_tree} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [$iterm getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getBBox]
+        }
+        set counted 0.0
+        set iterator [odb::dbWirePathItr]
+        $iterator begin [$net getWire]
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                set layer [$shape getTechLayer]
+                if {[$shape isVia] || $layer eq "NULL" || [$layer getRoutingLevel] >= $lowest_clock_level} {
+                    continue
+                }
+                set length [expr {[$shape getLength] / double($dbu)}]
+                if {$length <= 1.0} {
+                    continue
+                }
+                set touches 0
+                foreach pin $pins {
+                    if {[$shape xMin] <= [$pin xMax] && [$shape xMax] >= [$pin xMin] && [$shape yMin] <= [$pin yMax]
+                        && [$shape yMax] >= [$pin yMin]} {
+                        set touches 1
+                    }
+                }
+                if {!$touches || $length > 2.0} {
+                    set counted [expr {$counted + $length}]
+                }
+            }
+        }
+        if {$counted > 0} {
+            lappend found [list $net $counted]
+        }
+    }
+    return $found
+}
+
+# The detailed router charges a step off the guides only in its first passes. A clock net that a later pass takes
+# up to clear a violation nearby is routed again without that charge, and between two pins a few microns apart a
+# run on M3 or M4 then costs less than the vias up to M6 and back (2.2 um of M4 between two clock delay buffers
+# under their M6 guide). Such nets are taken off and routed again on their guides, for up to the given number of
+# rounds. OpenROAD only.
+proc reroute_low_clock_nets {stage_dir rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set found [clock_nets_below_clock_layers]
+        if {![llength $found]} {
+            break
+        }
+        puts [format "clock wire below M6 before round %d: %.1f um on %d nets, routed again" $round \
+            [tcl::mathop::+ {*}[lmap item $found {lindex $item 1}]] [llength $found]]
+        foreach item $found {
+            odb::dbWire_destroy [[lindex $item 0] getWire]
+        }
+        route_repaired $stage_dir 4
+    }
+    set found [clock_nets_below_clock_layers]
+    puts [format "clock wire below M6 after the rounds: %.1f um on %d nets" \
+        [tcl::mathop::+ 0.0 {*}[lmap item $found {lindex $item 1}]] [llength $found]]
+}
+
 # Every cell's supply pins on VDD and VSS. global_connect skips a cell marked dont_touch (ODB-0383), and the
 # clk_noc trunk's 13 buffers, so marked in the clock stage, reached sign-off with their supply pins on no net
 # (runs/027): the mark is lifted for the call. OpenROAD only.
@@ -327,26 +413,31 @@ proc fill_and_count {stage_dir} {
     return $violations
 }
 
+# A clock net that drives only tree cells: buffers, inverters, hold buffers and clock gates. OpenROAD only.
+proc clock_net_above_leaves {net} {
+    if {[$net getSigType] ne "CLOCK"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Global route of the whole block in which the clock nets above the leaves stay on the clock layers. The passes
 # that remove overflow route the nets that they take up again on any layer, and left about 1,500 um of these
 # nets on M2 to M5; a route without them had none (runs/025). Those nets keep the guides of such a first route.
-# OpenROAD only.
+# Nets that feed clock gates count among them: passed over here, their runs were left on M2 to M5 (13.0 um of
+# clock wire below M6 in runs/043). OpenROAD only.
 proc global_route_with_clock_layers {congestion_report} {
     set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
     global_route -congestion_iterations 0 -allow_congestion
     set tree_nets {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set above_leaves 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-                set above_leaves 0
-                break
-            }
-        }
-        if {!$above_leaves} {
+        if {![clock_net_above_leaves $net]} {
             continue
         }
         set guides {}
@@ -358,92 +449,213 @@ proc global_route_with_clock_layers {congestion_report} {
         lappend tree_nets [list $net $guides]
     }
     global_route -congestion_report_file $congestion_report -congestion_iterations 20 -allow_congestion
+
+    # The guides on the clock layers are widened, and the cells in which a supply strap leaves no free track are
+    # left out. The global router puts a run in a cell under a supply pair as readily as in any other, and the
+    # detailed router then laid the run a layer pair lower, under the strap: vertical runs on M5 or M3 under the
+    # M7 pairs (1.31 um), also with M7 guides two cells wider on each side (runs/031), and horizontal runs on M4
+    # under the M6 pairs (0.67 um). An M7 guide spans two cells on each side and one beyond each end, an M6 guide
+    # one cell on each side and two beyond each end, so that every run and every turn between the two layers has
+    # cells with free tracks. An M6 cell that holds one of the net's pin stacks stays, since the stack must reach
+    # M6 there, and where it lies under an M6 strap, the stack's M5 cell grows by a cell up and down to reach the
+    # rows beside it.
+    set straps [dict create M6 {} M7 {}]
+    foreach supply {VDD VSS} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [dict exists $straps [[$box getTechLayer] getName]]} {
+                    dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    set tracks [dict create]
+    foreach grid [$block getTrackGrids] {
+        switch [[$grid getTechLayer] getName] {
+            M6 {dict set tracks M6 [$grid getGridY]}
+            M7 {dict set tracks M7 [$grid getGridX]}
+        }
+    }
+    set cell [lindex [[$block getGCellGrid] getGridX] 1]
     set die [$block getDieArea]
-    set lowest_clock_level [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+    set lowest_clock_level [[$tech findLayer M6] getRoutingLevel]
+    set stack_level [expr {$lowest_clock_level - 1}]
     set widened 0
+    set left_out 0
     foreach item $tree_nets {
         lassign $item net guides
         foreach guide [$net getGuides] {
             odb::dbGuide_destroy $guide
         }
+
+        # A wire keeps the layer's spacing from a wide strap, a wire on the trunk rule the rule's spacing if that
+        # is larger, and a cell counts as free with two such tracks, or one on the trunk rule.
+        set top_layer [$tech findLayer M7]
+        set half_width [expr {[$top_layer getWidth] / 2}]
+        set spacing [$top_layer getSpacing [$top_layer getMaxWidth]]
+        set needed 2
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            set layer_rule [$rule getLayerRule $top_layer]
+            set half_width [expr {[$layer_rule getWidth] / 2}]
+            set spacing [expr {max($spacing, [$layer_rule getSpacing])}]
+            set needed 1
+        }
+        set stacks {}
+        foreach guide $guides {
+            if {[[lindex $guide 0] getRoutingLevel] == $stack_level} {
+                lappend stacks [lrange $guide 2 5]
+            }
+        }
+
         foreach guide $guides {
             lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
-            # A guide is one global-routing cell wide. Where that cell lies on a supply strap of M6 or M7, no
-            # track of it keeps the wide strap's spacing along a run, and the detailed router laid such runs
-            # on M5 (93.6 um of clknet_0_u_tree_flops.splitter_node[1].load_clock under the M7 strap at
-            # x 14 um, runs/027). A guide on the clock layers is therefore wider on each side: one cell on M6,
-            # whose supply pair spans 0.67 um, and two on M7, whose pair spans 1.31 um, about 2.3 cells. With
-            # one cell on M7, 68.0 um of the route stage's clock wire still lay on M5 under the M7 straps; with
-            # two, 15.6 um (runs/031).
+            set boxes [list [list $x0 $y0 $x1 $y1]]
+            if {[$layer getRoutingLevel] == $stack_level
+                && [free_strap_tracks M6 $y0 $y1 $x0 $x1 $half_width $spacing $straps $tracks] < $needed} {
+                set boxes [list [list $x0 [expr {max([$die yMin], $y0 - $cell)}] $x1 [expr {min([$die yMax], $y1 + $cell)}]]]
+            }
             if {[$layer getRoutingLevel] >= $lowest_clock_level} {
-                if {[$layer getDirection] eq "VERTICAL"} {
-                    set width [expr {2 * ($x1 - $x0)}]
-                    set x0 [expr {max([$die xMin], $x0 - $width)}]
-                    set x1 [expr {min([$die xMax], $x1 + $width)}]
+                set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+                if {$vertical} {
+                    set across_lo [expr {$x0 - 2 * $cell}]
+                    set across_hi [expr {$x1 + 2 * $cell}]
+                    set along_lo [expr {max([$die yMin], $y0 - $cell)}]
+                    set along_hi [expr {min([$die yMax], $y1 + $cell)}]
                 } else {
-                    set width [expr {$y1 - $y0}]
-                    set y0 [expr {max([$die yMin], $y0 - $width)}]
-                    set y1 [expr {min([$die yMax], $y1 + $width)}]
+                    set across_lo [expr {$y0 - $cell}]
+                    set across_hi [expr {$y1 + $cell}]
+                    set along_lo [expr {max([$die xMin], $x0 - 2 * $cell)}]
+                    set along_hi [expr {min([$die xMax], $x1 + 2 * $cell)}]
                 }
+                set die_lo [expr {$vertical ? [$die xMin] : [$die yMin]}]
+                set die_hi [expr {$vertical ? [$die xMax] : [$die yMax]}]
+                set runs {}
+                set stack_cells {}
+                set run_start ""
+                for {set lo $across_lo} {$lo < $across_hi} {incr lo $cell} {
+                    set hi [expr {$lo + $cell}]
+                    set free [expr {$lo >= $die_lo && $hi <= $die_hi
+                        && [free_strap_tracks [$layer getName] $lo $hi $along_lo $along_hi $half_width $spacing $straps $tracks] >= $needed}]
+                    if {!$vertical && !$free} {
+                        foreach stack $stacks {
+                            lassign $stack stack_x0 stack_y0 stack_x1 stack_y1
+                            if {$stack_y0 < $hi && $stack_y1 > $lo && $stack_x0 < $along_hi && $stack_x1 > $along_lo} {
+                                lappend stack_cells [list $stack_x0 $lo $stack_x1 $hi]
+                            }
+                        }
+                    }
+                    if {$free && $run_start eq ""} {
+                        set run_start $lo
+                    } elseif {!$free} {
+                        incr left_out
+                        if {$run_start ne ""} {
+                            lappend runs [list $run_start $lo]
+                            set run_start ""
+                        }
+                    }
+                }
+                if {$run_start ne ""} {
+                    lappend runs [list $run_start $across_hi]
+                }
+                if {[llength $runs]} {
+                    set boxes {}
+                    foreach run $runs {
+                        lassign $run lo hi
+                        lappend boxes [expr {$vertical ? [list $lo $along_lo $hi $along_hi] : [list $along_lo $lo $along_hi $hi]}]
+                    }
+                }
+                lappend boxes {*}$stack_cells
                 incr widened
             }
-            set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-            $copy setIsJumper $jumper
-            $copy setIsConnectedToTerm $connected
+            foreach box $boxes {
+                set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested]
+                $copy setIsJumper $jumper
+                $copy setIsConnectedToTerm $connected
+            }
         }
     }
-    puts "global route: [llength $tree_nets] clock nets above the leaves keep the guides of the route without overflow passes; $widened of their guides on M6 and M7 widened"
+    puts "global route: [llength $tree_nets] clock nets above the leaves keep the guides of the route without overflow passes; $widened of their guides on M6 and M7 widened, $left_out cells under supply straps left out"
 }
 
-# Leaf nets of the clock trees with a clock pin over the slew limit in the current parasitics are split: their
-# registers are grouped within group_distance um of each other, and each group gets a BUFx4 at its centre. The
-# net above then drives buffers only, so the global router keeps it on the clock layers. The tree builder gave
-# a few leaf buffers registers up to 142 um apart (runs/020, runs/026). Returns the number of buffers.
-# OpenROAD only.
-proc split_slow_clock_leaves {slew_limit group_distance buffer_name} {
-    set block [ord::get_db_block]
-    set reach [expr {$group_distance * [$block getDbUnitsPerMicron]}]
-    set split_groups {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+# Tracks of an M7 column or an M6 row of global-routing cells, from lo to hi across the layer, that keep the
+# spacing from every strap of the layer beside the span from along_lo to along_hi. OpenROAD only.
+proc free_strap_tracks {layer_name lo hi along_lo along_hi half_width spacing straps tracks} {
+    set count 0
+    foreach track [dict get $tracks $layer_name] {
+        if {$track < $lo || $track >= $hi} {
             continue
         }
-        set sinks {}
-        set slow 0
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
-                set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-                lassign [[$iterm getInst] getLocation] x y
-                lappend sinks [list $pin_name $x $y]
-                if {[get_property [get_pins $pin_name] slew_max] > $slew_limit} {
-                    set slow 1
-                }
+        set free 1
+        foreach strap [dict get $straps $layer_name] {
+            lassign $strap x0 y0 x1 y1
+            if {$layer_name eq "M7"} {
+                lassign [list $x0 $x1 $y0 $y1] strap_lo strap_hi strap_along_lo strap_along_hi
+            } else {
+                lassign [list $y0 $y1 $x0 $x1] strap_lo strap_hi strap_along_lo strap_along_hi
+            }
+            if {$strap_along_hi < $along_lo || $strap_along_lo > $along_hi} {
+                continue
+            }
+            if {$track + $half_width + $spacing > $strap_lo && $track - $half_width - $spacing < $strap_hi} {
+                set free 0
+                break
             }
         }
-        if {!$slow || [llength $sinks] != [llength [$net getITerms]] - 1} {
-            continue
-        }
-        set groups {}
-        foreach sink $sinks {
-            lassign $sink pin_name x y
-            set joined 0
-            for {set index 0} {$index < [llength $groups]} {incr index} {
-                lassign [lindex $groups $index 0] first_pin first_x first_y
-                if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
-                    lset groups $index [concat [lindex $groups $index] [list $sink]]
-                    set joined 1
-                    break
-                }
-            }
-            if {!$joined} {
-                lappend groups [list $sink]
-            }
-        }
-        lappend split_groups {*}$groups
-        puts "[$net getName] split into [llength $groups] groups"
+        incr count $free
     }
-    foreach group $split_groups {
+    return $count
+}
+
+# Register clock pins of a leaf net, each as {pin x y}, or nothing if the net drives anything else.
+# OpenROAD only.
+proc leaf_register_pins {net} {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        return {}
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[$master isBlock] || [regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+            return {}
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+    }
+    return $sinks
+}
+
+# Sinks grouped so that each lies within reach (dbu, Manhattan) of its group's first sink.
+proc group_by_reach {sinks reach} {
+    set groups {}
+    foreach sink [lsort -integer -index 1 [lsort -integer -index 2 $sinks]] {
+        lassign $sink pin_name x y
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index 0] first_pin first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+                lset groups $index [concat [lindex $groups $index] [list $sink]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $sink]
+        }
+    }
+    return $groups
+}
+
+# Each group of registers gets a BUFx4 of its own at its centre, fed from the net that clocked them. That net
+# then drives buffers only, so the global router keeps it on the clock layers. Returns the new buffers.
+# OpenROAD only.
+proc buffer_leaf_groups {groups buffer_name} {
+    set block [ord::get_db_block]
+    set buffers {}
+    foreach group $groups {
         insert_buffer -load_pins [get_pins [lmap sink $group {lindex $sink 0}]] -buffer_cell BUFx4_ASAP7_75t_L \
             -buffer_name $buffer_name
         set buffer [[[[$block findITerm [lindex $group 0 0]] getNet] getFirstOutput] getInst]
@@ -451,6 +663,37 @@ proc split_slow_clock_leaves {slew_limit group_distance buffer_name} {
             [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
         [[$buffer findITerm A] getNet] setSigType CLOCK
         [[$buffer findITerm Y] getNet] setSigType CLOCK
+        lappend buffers [list $buffer [lmap sink $group {lindex $sink 0}]]
     }
-    return [llength $split_groups]
+    return $buffers
+}
+
+# Leaf nets with a clock pin over the slew limit in the current parasitics are split: their registers are grouped
+# within group_distance um of the group's first, and each group gets a leaf buffer. Every register moved onto a
+# new leaf is listed. Returns the new buffers. OpenROAD only.
+proc split_slow_clock_leaves {slew_limit group_distance buffer_name} {
+    set block [ord::get_db_block]
+    set reach [expr {$group_distance * [$block getDbUnitsPerMicron]}]
+    set groups {}
+    foreach net [$block getNets] {
+        set sinks [leaf_register_pins $net]
+        set slow 0
+        foreach sink $sinks {
+            if {[get_property [get_pins [lindex $sink 0]] slew_max] > $slew_limit} {
+                set slow 1
+            }
+        }
+        if {!$slow} {
+            continue
+        }
+        set net_groups [group_by_reach $sinks $reach]
+        lappend groups {*}$net_groups
+        puts "[$net getName] split into [llength $net_groups] groups"
+    }
+    set buffers [buffer_leaf_groups $groups $buffer_name]
+    foreach item $buffers {
+        lassign $item buffer pins
+        puts "new leaf [$buffer getName]: [join $pins { }]"
+    }
+    return $buffers
 }
