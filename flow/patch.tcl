@@ -15,6 +15,15 @@ set block [ord::get_db_block]
 # sign-off run (runs/021). This stage repairs them on the extracted wires and routes only the nets that the
 # repair touched.
 read_routed_parasitics $build_dir/$patch_from/$design.odb $stage_dir/routed.spef $stage_dir/extract.log
+
+# The port budgets count from a reference register that the SDC picks by its clock arrival when it is read.
+# Read before the extracted wires, it picked another register than the sign-off does, and a row input that
+# this stage read at +7.2 ps of hold missed by 0.3 fs at SS in sign-off (runs/046). The SDC is read again on the
+# extracted wires, and the wires after it, as the sign-off reads them.
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+read_spef -corner ss $stage_dir/routed.spef
+read_spef -corner ff $stage_dir/routed.spef
 tee -quiet -file $stage_dir/summary.rpt {report_worst_slack -max}
 tee -quiet -append -file $stage_dir/summary.rpt {report_worst_slack -min}
 tee -quiet -append -file $stage_dir/summary.rpt {report_check_types -max_slew -max_capacitance -violators}
