@@ -176,10 +176,58 @@ swapped no hold buffer, with 0 router violations. On the final database:
 
 The under-strap class is gone on the final database too, and the counted wire halves, but setup at SS falls
 from +11.7 to -2.9 ps on runs/042's worst path. The change gives away setup margin to close the layer target,
-so it is not taken into the flow. The lost margin was not traced to a cause: the trial's route stage already
-read its worst path 8 ps worse (above), and which clock or data nets of that path moved was not read. The
+so it is not taken into the flow. The lost margin was traced afterwards (below). The
 remaining pieces lie beside pins as before, and the new largest net has two vertical M5 runs that the reroute
 did not lift.
+
+Setup loss traced
+-----------------
+
+The worst path was timed afterwards on both final databases the same way (``scripts/timing_session.tcl``,
+func mode, SS with the grade set-up, each database with its own sign-off SPEF), which gave the sign-off's
+slacks of +11.67 and -2.91 ps. Of the 14.6 ps, 13.1 ps is on the data path, 2.6 ps on the capture clock, and
+the launch clock gains 1.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path (ps)
+     - runs/042
+     - trial
+     - change
+   * - launch clock at ``u_row_buffer._11_/CLK``
+     - 423.28
+     - 422.19
+     - -1.09
+   * - data path, CLK to D
+     - 844.79
+     - 857.88
+     - +13.09
+   * - capture clock at ``u_egress._1093_/CLK``
+     - 320.63
+     - 318.02
+     - -2.61
+
+Every cell of the path has the same master, place and orientation in both, from the route stage to the final
+database, and the ECO stage made the same choices on it (the same leaf splits of ``clknet_2_1_0_clk_core_regs``
+and ``clknet_2_3_0_clk_core_regs``, the same BUFx6f on ``_18720_``, no hold buffer). The data path moved
+because the ECO stage routes every net again except the trunk nets: at the route stage the path's data nets
+were nearly the same in both, and 39,493 of 47,386 nets differ between the two final databases. The largest
+moves were ``_18720_`` (28.3 to 40.6 um, a 6 um detour, +4.8 ps), the repair buffer's output net (M7 and M6 to
+M5 and M4, +3.4 ps), ``net24587`` (M5 and M4 to M3, M4 and M2, +4.7 ps) and, behind its slower slew,
+``_05539_`` (+5.4 ps). In each the trial's tracks were taken by other data nets, not by clock nets. The trial's
+two reroute rounds did not touch these nets.
+
+The capture clock lost 2.6 ps on ``clknet_0_u_egress.output_clock``, whose M7 run in runs/042 lay between two
+``read_data`` wires (9.4 of its 12.9 fF as coupling), and in the trial one track further on with 1.0 fF of
+coupling: the new guides had moved it, already in the route stage. The timing treats coupling as grounded, so
+that margin of runs/042 was in part a gift of its neighbours. The launch clock's leaf net
+``clknet_2_1_0_clk_core_regs`` ran straight on M7 in the trial where runs/042 had two M5 jogs under a strap
+(-1.8 ps).
+
+So the trial lost its margin to the block-wide reroute of the ECO stage, not to a clock net in a data net's
+track, and a path whose select runs through six buffers of long wire moves with it. Release 1.1 keeps the
+route stage's clock wires through the ECO stage and copies the select register per slice (runs/046).
 
 Not run
 -------

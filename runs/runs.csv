@@ -45,3 +45,6 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 041,2026-12-26,signoff (make signoff; stages to the ECO reused by content from runs/038's build),clone of 237651e,12.6,,6.6,0,0,6378.2,,,"SIGNOFF PASS, 28 checks pass; electrical 0 pins over (107.8 ps at SS) after the patch stage swapped 2 hold buffers; record run SIGNOFF PASS; own checks pass but clock wire below M6 140.6 um"
 042,2026-12-27,signoff (make signoff from a clean clone with an empty build folder),clean clone of fade237,11.7,,4.5,0,0,6366.9,,,"SIGNOFF PASS, 28 checks pass, in one make of 1 h 58 min; record and release runs SIGNOFF PASS; own checks pass but clock wire below M6 119.7 um (pending); on a replaced machine, databases differ from runs/041 from the first global route on"
 043,2026-12-27,route to final (trial: clock guides off the supply straps; counted clock nets routed again),runs/042 clock-stage database; route at 4 threads then eco to final at 8,-2.9,,,0,,,,,"clock wire below M6 on the final database 56.8 um (119.7 in runs/042), none under straps; route stage 44.8 um (120.2); signoff --only: electrical and routing pass, slack fails at SS (-2.9 ps, 1 endpoint): not taken into the flow"
+044,2026-12-27,cts (repeatability),runs/042 placement database,,,,,,,,3739,"two runs of the clock stage on one placement gave two databases (one register mirrored differently): optimize_mirroring orders equal nets by memory address; mirroring moved to a child process, three runs gave runs/042's database"
+045,2026-12-27,cts and clock nets routed alone (trials),rebuilds of the flow from synthesis,,,,,,,,,"clock wire below M6 with the clock nets routed alone: 89.2 um (runs/043's guides) to 37.6 um (leaf copies, delay lines and tree cells clear of the strap pairs, gate feed nets guided)"
+046,2026-12-27,signoff (make signoff of 6f25490 from an empty build beside the lock; patch to signoff made again for bf85765 in the same build),clean clone of 6f25490,18.5,,5.3,0,0,6324.6,,3836,"SIGNOFF PASS, 29 checks pass (lock among them); first make's sign-off missed hold at SS by 0.3 fs (patch stage read the SDC before the wires), fixed in bf85765; clock wire below M6 33.3 um (119.7 in runs/042); worse than release 1.0 in hold SS (5.9 ps), data slew (115.9 ps), clock-tree pin slew (60.5 ps), clk_core port skew (33.9 ps), VDD drop (1.21%): not released"

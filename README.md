@@ -2,40 +2,44 @@
 
 The range partitioner is one block of a sort offload accelerator. It takes one 64-byte row per cycle at 1.0 GHz on an AXI4-Stream, finds each row's bucket in a 256-bucket splitter tree on a 64-bit key, and writes the row into its bucket's open 4 KB page, posting a descriptor for each closed page. A 576-bit read-return bus on a second clock passes through it from north to south. The block is one flat level on ASAP7 with nine SRAM macros, closed at SS, 0.63 V, 100 C with 5% OCV and a 4% end-of-life aging derate.
 
-**Status: release 1.0. The `signoff` command passes, but the block is not signed off against every target of the specification,** because one of the project's own checks stays open after three attempts (clock wire below M6, below). The sign-off run is runs/042, one clean `make signoff` of commit fade237 from an empty build folder in 1 h 58 min. It gives SIGNOFF PASS with 28 checks passing, and `signoff run --release` on the same build gives SIGNOFF PASS (28 passed) after the `--record` run.
+**Status: release 1.0 stands. The `signoff` command passes on it, but the block is not signed off against every target of the specification,** because one of the project's own checks stays open (clock wire below M6, below). Release 1.0 is runs/042, one clean `make signoff` of commit fade237 from an empty build folder: SIGNOFF PASS with 28 checks passing, and `signoff run --release` on the same build gives SIGNOFF PASS (28 passed) after the `--record` run.
 
-Setup is +11.7 ps at SS with OCV and aging, and hold is +4.5 ps at FF and +6.1 ps at SS. No data or clock pin exceeds 120 ps (worst 107.9 ps at SS). Port skew is 32.2 ps on clk_core and 5.1 ps on clk_noc, the static drop is 1.10%, and the workload draws 85.3 mW. Every own check passes but one: 119.7 um of the clock wire above the leaves lies below M6, in pieces near clock buffers' pins and under the M7 supply straps, after three attempts (runs/025, runs/031, runs/034) and a fourth that halved it but cost setup margin (runs/043). The clock-tree pin slew passes (57.9 ps at SS against 70), as do the SLVT share (0%), the four-state simulations of RTL and netlist and the scan shift through the 12 chains.
+The flow on main builds a release candidate, runs/046 (commit bf85765): SIGNOFF PASS with 29 checks passing, the `lock` check among them, setup +18.5 ps at SS with aging against +11.7 ps, and 33.3 um of clock wire below M6 against 119.7 um. A release 1.1 is made only if it is no worse than release 1.0 in every figure, and the candidate is worse in five, each within its limit: hold at SS +5.9 ps (release 1.0: +6.1 ps), the worst data transition 115.9 ps (107.9 ps), the worst clock-tree pin slew 60.5 ps at SS and 52.3 ps at FF (57.9 and 49.1 ps), the clk_core port skew 33.9 ps (32.2 ps) and the static drop on VDD 1.21% (1.10%). So release 1.0 stands, and the hand-off views, the `--record` and `--release` runs and the integration figures were not made for the candidate.
 
-runs/042 ran on a replaced machine and does not reproduce runs/041's databases of the same flow (its first global route already differs), so its figures replace runs/041's here. runs/041 stays as the earlier record.
+Release 1.0's setup is +11.7 ps at SS with OCV and aging, and its hold is +4.5 ps at FF and +6.1 ps at SS. No data or clock pin exceeds 120 ps (worst 107.9 ps at SS). Port skew is 32.2 ps on clk_core and 5.1 ps on clk_noc, the static drop is 1.10%, and the workload draws 85.3 mW. Every own check passes but one: 119.7 um of the clock wire above the leaves lies below M6. The clock-tree pin slew passes (57.9 ps at SS against 70), as do the SLVT share (0%), the four-state simulations of RTL and netlist and the scan shift through the 12 chains.
 
-![routed block, cells by unit, filler cells left out](doc/images/routed.png)
+Release 1.0's two layouts (runs/041 and runs/042, the same flow) need not have come from two kinds of machine: the clock stage's mirroring took nets of equal length in memory-address order, so the same stage gave either database from run to run on one machine. The flow now mirrors in a child process, and two builds on one machine gave the same databases up to the clock stage (runs/044, runs/046). Main's flow no longer builds release 1.0, which commit fade237 rebuilds as one of its two layouts.
+
+![routed block of release 1.0, cells by unit, filler cells left out](doc/images/routed.png)
 
 ## Targets and results
 
 Every SRAM figure rests on a typical-only view and is an estimate.
 
-| target | limit | runs/042 (final database, commit fade237) | runs/041 (commit 237651e) |
+| target | limit | release 1.0, runs/042 (final database, commit fade237) | candidate, runs/046 (commit bf85765) |
 |---|---|---|---|
 | row rate, any key distribution | 100% | 100% (bench `+test=workload`) | 100% |
 | row latency without back-pressure | at most 18 cycles | 10 | 10 |
-| setup, SS, OCV and aging | slack at least 0 | +11.7 ps (+48.8 ps without aging) | +12.6 ps |
-| hold, every mode, SS, TT and FF | slack at least 0 | +4.5 ps (FF), +6.1 ps (SS), +5.4 ps (TT) | +6.6 ps (FF), +6.9 ps (SS), +8.9 ps (TT) |
-| transition, data and clock | 120 ps | none over (107.9 ps at SS) | none over (107.8 ps) |
-| clock pin slew at TT (sign-off) | 60 ps | 44.5 ps | 44.5 ps |
-| clock-tree pin slew, every corner and mode (specification) | 70 ps | 57.9 ps at SS, 49.1 ps at FF | 56.0 ps, 47.1 ps |
-| port skew | 50 ps / 45.5 ps from the mean | 32.2 ps clk_core, 5.1 ps clk_noc (func at SS) | 32.8 ps, 4.3 ps |
-| clock routing above the leaves | M6 and M7 only | **119.7 um below M6** (open) | 140.6 um |
-| static IR drop, bump feeds | 2% per rail | 1.10% VDD, 1.03% VSS | 1.10%, 1.03% |
-| DRC, LVS, routing | no error | pass, pass, pass; 0 router violations | pass, pass, pass |
+| setup, SS, OCV and aging | slack at least 0 | +11.7 ps (+48.8 ps without aging) | +18.5 ps |
+| hold, every mode, SS, TT and FF | slack at least 0 | +4.5 ps (FF), +6.1 ps (SS), +5.4 ps (TT) | +5.3 ps (FF), **+5.9 ps (SS)**, +9.1 ps (TT) |
+| transition, data and clock | 120 ps | none over (107.9 ps at SS) | none over (**115.9 ps** at SS) |
+| clock pin slew at TT (sign-off) | 60 ps | 44.5 ps | 26.9 ps |
+| clock-tree pin slew, every corner and mode (specification) | 70 ps | 57.9 ps at SS, 49.1 ps at FF | **60.5 ps** at SS, **52.3 ps** at FF |
+| port skew | 50 ps / 45.5 ps from the mean | 32.2 ps clk_core, 5.1 ps clk_noc (func at SS) | **33.9 ps**, 4.2 ps |
+| clock routing above the leaves | M6 and M7 only | **119.7 um below M6** (open) | **33.3 um below M6** (open) |
+| static IR drop, bump feeds | 2% per rail | 1.10% VDD, 1.03% VSS | **1.21%**, 0.93% |
+| DRC, LVS, routing | no error | pass, pass, pass; 0 router violations | pass, pass, pass; 0 router violations |
 | SLVT share | at most 28% | 0% | 0% |
-| outline | 1.6 times taller than wide | 1.600 (core 123.498 x 197.640 um) | 1.600 |
+| outline | 1.6 times taller than wide | 1.600 (core 123.498 x 197.640 um) | 1.601 (core 123.444 x 197.640 um) |
 | starting utilization | 52% | 52.0% | 52.0% |
-| signal layers | M1 to M7 | M2 to M7, 550,046 um of wire | M2 to M7, 550,130 um |
-| placed cells | about 50,000 | 44,905 (macros aside) | 44,989 |
-| power, workload | none | 85.3 mW | 85.3 mW |
+| signal layers | M1 to M7 | M2 to M7, 550,046 um of wire | M2 to M7, 542,060 um |
+| placed cells | about 50,000 | 44,905 (macros aside) | 44,645 |
+| power, workload | none | 85.3 mW | 84.8 mW |
 | RTL coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | the same |
 | scan shift, four-state simulation | every chain, no unknown control output | pass (12 chains) and pass (RTL and netlist) | the same |
+
+The candidate's figures in bold are those worse than release 1.0's; the clock wire below M6 is open in both.
 
 ## Release 1.0
 
@@ -45,29 +49,29 @@ Release 1.0 is the routed block of runs/042 (commit fade237; later commits chang
 - the grade report, runs/042-grade-report.rst (`make grade-report`), with the pictures of the routed block and of the clock nets above the leaves in `doc/images`;
 - the integration notes, `doc/integration.rst`, with figures from runs/042 (`make integration-figures`).
 
-Open at release, and standing in `signoff/pending` with its figure and cause: 119.7 um of clock wire above the leaf buffers lies below M6 (M5 51.6, M4 44.0, M3 21.7, M2 2.4 um). Of it, 90.9 um lies in 52 pieces of 1.0 to 3.6 um within 3 um of a pin of their net, where the route from a clock buffer's pin to M6 steps sideways on M2 to M5, and 23.7 um in 11 vertical M5 pieces under the M7 supply straps, where the vertical run found no M7 track (`make clock-layer-pieces`). Three attempts (runs/025, runs/031, runs/034) reduced it from 1,928 um without reaching zero. A fourth, run after the release in a clone with the change in runs/043-clock-guides-reroute.patch, kept the clock nets' guides off the supply straps and routed the counted nets again: it cleared the pieces under straps and left 56.8 um on its final database, but setup at SS fell from +11.7 to -2.9 ps, so it is not in the flow (runs/043). The clock-tree pin slew, which these pieces could raise, passes (57.9 ps at SS against 70 ps).
+Open at release, and standing in `signoff/pending` with its figure and cause: 119.7 um of clock wire above the leaf buffers lies below M6 (M5 51.6, M4 44.0, M3 21.7, M2 2.4 um). Of it, 90.9 um lies in 52 pieces of 1.0 to 3.6 um within 3 um of a pin of their net, where the route from a clock buffer's pin to M6 steps sideways on M2 to M5, and 23.7 um in 11 vertical M5 pieces under the M7 supply straps, where the vertical run found no M7 track (`make clock-layer-pieces`). Three attempts (runs/025, runs/031, runs/034) reduced it from 1,928 um without reaching zero. A fourth, run after the release in a clone with the change in runs/043-clock-guides-reroute.patch, kept the clock nets' guides off the supply straps and routed the counted nets again: it cleared the pieces under straps and left 56.8 um on its final database, but setup at SS fell from +11.7 to -2.9 ps, so it was not taken into the flow then (runs/043). A fifth, main's flow of runs/046, takes that guide change and adds wide clock leaves split in the clock stage, delay lines and tree cells clear of the strap pairs, the gate feed nets among the guided nets and the route stage's clock wires kept through the ECO stage (runs/045): its candidate has 33.3 um in 22 pieces of 1.0 to 2.8 um beside pins, none under a strap, with setup at +18.5 ps, and is not released (above). The clock-tree pin slew, which these pieces could raise, passes (57.9 ps at SS against 70 ps).
 
 ## Closed and open
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, review table | written; the repeater channel has its own review rows (R10, T1 to T4); the specification's floorplan and cell figures follow the synthesis of the frozen RTL; the integration notes give pins, clock arrivals, port registers, supply and layers from runs/042 (`make integration-figures`) |
-| RTL, bench, reference model, coverage, mutants | frozen at db66234; pass in CI and in the full sign-off run |
+| RTL, bench, reference model, coverage, mutants | RTL frozen at db66234 for release 1.0 and changed once since, with its reason, at d513b57 (the row buffer's `read_bank` copied for each slice of the read multiplexer); the bench and model stand in the lock as release 1.0 has them, and `lock` passes (runs/046); pass in CI and in the full sign-off runs |
 | constraints for func and shift, grade set-up | written; `sdc`, `constrained` and `exceptions` pass |
 | floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; `placement`, `macros`, `grid` and `ir` pass |
-| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034), on the rule `clock_trunk_wide` with 104 nm spacing (runs/037), which the clk_core tree's top net shares; `clocks` passes (port skew 32.2 ps, runs/042) and every clock-tree pin is within 70 ps at SS and FF (worst 57.9 ps, runs/042) |
-| routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 7 iterations in 40 min (runs/042), every trunk run on M7; `routing`, `drc` and `lvs` pass (runs/042). Open: 119.7 um of clock wire below M6, in pieces near clock buffers' pins and under the M7 straps (runs/042), after three attempts; a fourth trial (guides off the supply straps, counted nets routed again) reached 56.8 um with setup at -2.9 ps and is not in the flow (runs/043) |
-| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the route-stage wires of the nets on the trunk rule; the router reads those kept wires at the layer's default width, which the rule's 104 nm spacing allows for (runs/037, runs/038); the patch stage runs three rounds, swaps a hold buffer on a slow net for the plain buffer of its width in place (runs/040) and puts a BUFx6f beside another driver that repair_design leaves slow; `electrical` passes with no pin over 120 ps (runs/041, runs/042). Legalizing new buffers with their kept neighbours free cost 53 ps of setup and was reverted (runs/040) |
+| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034), on the rule `clock_trunk_wide` with 104 nm spacing (runs/037), which the clk_core tree's top net shares; `clocks` passes (port skew 32.2 ps, runs/042) and every clock-tree pin is within 70 ps at SS and FF (worst 57.9 ps, runs/042). Main's flow (candidate runs/046) also splits wide leaves among copies of their leaf buffer, puts each gate's feed and delay buffers in one line clear of the supply strap pairs and moves other tree cells off the pairs (runs/045), and mirrors cells in a child process so that the stage repeats (runs/044); its worst clock-tree pin is 60.5 ps at SS |
+| routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 7 iterations in 40 min (runs/042), every trunk run on M7; `routing`, `drc` and `lvs` pass (runs/042). Open: 119.7 um of clock wire below M6, in pieces near clock buffers' pins and under the M7 straps (runs/042), after three attempts; a fourth trial (guides off the supply straps, counted nets routed again) reached 56.8 um with setup at -2.9 ps (runs/043); main's flow takes that change, guides the nets that feed clock gates too and keeps the route stage's clock wires through the ECO stage, and its candidate has 33.3 um in 22 short pieces beside pins (runs/046) |
+| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the route-stage wires of the nets on the trunk rule; the router reads those kept wires at the layer's default width, which the rule's 104 nm spacing allows for (runs/037, runs/038); the patch stage runs three rounds, swaps a hold buffer on a slow net for the plain buffer of its width in place (runs/040) and puts a BUFx6f beside another driver that repair_design leaves slow; `electrical` passes with no pin over 120 ps (runs/041, runs/042). Legalizing new buffers with their kept neighbours free cost 53 ps of setup and was reverted (runs/040). In main's flow the patch stage reads the SDC again on the extracted wires, since read before them it picked another reference register for the port budgets than the sign-off and missed a hold path by 0.3 fs (runs/046) |
 | final database, GDS, DEF, netlist, views | built by `make final` and `make views` from runs/042's final database and read back by `make check-views`: the LEF's 2,323 pins by name, edge and layer, both SDCs in a fresh session without a warning and naming every port, the SS model within 1.0 ps of the flat block at SS with the grade set-up at 12 ports; the release's hand-off (runs/042) |
 | grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). Copy from the sign-off run: runs/042-grade-report.rst; the pictures in `doc/images` (routed block, clock nets) are from runs/042 |
 | hold buffers | classified on the final database of runs/022 (runs/024): 3,499 in all, 1,855 on scan shift paths inside one clock gate, 609 on the row inputs, 1,211 within 20 um of the west edge; not reduced. The patch stage swaps one on a slow net for a plain buffer in runs/042 (two in runs/041) |
-| full sign-off run | runs/042: one clean `make signoff` of fade237 from an empty build folder, SIGNOFF PASS, 28 checks pass; `--record` run SIGNOFF PASS (`runs/signoff.csv`, e674270); `--release` run SIGNOFF PASS, 28 passed. The own check of clock wire below M6 fails (119.7 um), so make ends with status 2 |
+| full sign-off run | release 1.0, runs/042: one clean `make signoff` of fade237 from an empty build folder, SIGNOFF PASS, 28 checks pass; `--record` run SIGNOFF PASS (`runs/signoff.csv`, e674270); `--release` run SIGNOFF PASS, 28 passed. The own check of clock wire below M6 fails (119.7 um), so make ends with status 2. Candidate, runs/046: `make signoff` of 6f25490 from an empty build folder beside the lock, the patch to sign-off stages made again for bf85765 in the same build, SIGNOFF PASS, 29 checks pass; not released, so no `--record` or `--release` run |
 
 Every check that has not passed stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
-The RTL is frozen at commit db66234, the last commit that changed `rtl/` or `tb/`. Its synthesis gives 32,778 cells (6,816 flops) and 11,964 um2 with the macros' Liberty area. The die is 127.818 x 204.660 um with a core of 123.498 x 197.640 um (aspect 1.600, 52.0% starting utilization). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+The RTL was frozen at commit db66234 for release 1.0. Its synthesis gives 32,778 cells (6,816 flops) and 11,964 um2 with the macros' Liberty area (runs/022). The die is 127.818 x 204.660 um with a core of 123.498 x 197.640 um (aspect 1.600, 52.0% starting utilization). An RTL change needs a reason from a report, a review or a failing test, written in its commit message. One change has been made since: d513b57 copies the row buffer's `read_bank` register for each 128-bit slice of the read multiplexer, with the sign-off's worst setup path of runs/042 as its reason. Its synthesis gives 32,920 cells (6,819 flops) with this machine's Yosys, which gives 32,910 for db66234, and the floorplan stage then makes the core one site narrower: die 127.764 x 204.660 um, core 123.444 x 197.640 um.
 
 ## Build and test
 
