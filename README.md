@@ -43,7 +43,7 @@ The candidate's figures in bold are those worse than release 1.0's; the clock wi
 
 ## Release 1.0
 
-Release 1.0 is the routed block of runs/042 (commit fade237; later commits change only records and documents), handed to chip integration as:
+Release 1.0 is the routed block of runs/042 (commit fade237, whose flow builds it; main has since changed the RTL and the flow for the candidate of runs/046), handed to chip integration as:
 
 - the routed layout (GDS, DEF, database), the abstract LEF, the gate-level netlist, the extracted SPEF, the SDC of each mode written with plain numbers, and the timing models at SS (grade set-up with aging), TT and FF, built by `make final` and `make views` and read back by `make check-views`;
 - the grade report, runs/042-grade-report.rst (`make grade-report`), with the pictures of the routed block and of the clock nets above the leaves in `doc/images`;
@@ -79,7 +79,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/range_partitioner.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check, and closes with one `N passed, N failed` line. It took 8 min 22 s on this machine from a clean clone of commit cb61fb5, with an empty HOME (4 passed, 0 failed), with nothing else running.
+It runs `signoff run signoff/range_partitioner.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check, and closes with one `N passed, N failed` line. It took 8 min 22 s on this machine from a clean clone of commit afe2e4e, with an empty HOME (4 passed, 0 failed).
 
 Other targets:
 
