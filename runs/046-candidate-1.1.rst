@@ -217,6 +217,10 @@ Not run
   build: it is not released.
 - A clean run of bf85765 from an empty folder: its patch, final and sign-off stages ran in the build of
   6f25490, whose stages up to the ECO stage have the same inputs.
-- The cause of the five worse figures: the larger spread of the clk_core arrivals and the drop at
-  ``u_buffer_manager.u_state_odd`` were read, not traced.
+- The cause of the five worse figures, but one: the worst clock-tree pin, ``clock_delay20788/A`` (60.5 ps
+  at SS), is one of eight delay buffers that the balance put at the heads of the free tree's leaves (the
+  leaf copies among them), all on the net of ``clkbuf_0_clk_core_regs`` (BUFx24), which now runs from
+  x 22 to 113 um. The delay lines stand beside the leaf buffers, so the net above them spans the block. The
+  larger spread of the clk_core arrivals, the port skew and the drop at ``u_buffer_manager.u_state_odd``
+  were read, not traced.
 - A repeat of the route and ECO stages: repeatability was shown up to the clock stage only.
