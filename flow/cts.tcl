@@ -791,6 +791,15 @@ if {$core_tree_root eq "NULL"} {
     error "the clk_core tree has no root buffer clkbuf_0_clk_core"
 }
 set trunk_nets [list [[$core_tree_root findITerm Y] getNet]]
+# The top net of the free registers' tree (clkbuf_0_clk_core_regs, BUFx24) feeds the delay lines ahead of the
+# copied leaves, eight loads from x 22 to 113 um, and its far load read the worst clock pin slew of the block
+# after routing, 60.5 ps at SS at 45 um from the driver (runs/046), where no larger driver is left. It takes
+# the same rule.
+set regs_tree_root [$block findInst clkbuf_0_clk_core_regs]
+if {$regs_tree_root eq "NULL"} {
+    error "the free registers' tree has no root buffer clkbuf_0_clk_core_regs"
+}
+lappend trunk_nets [[$regs_tree_root findITerm Y] getNet]
 foreach net_name {clk_noc_trunk clk_noc_north_run clk_noc_south_run clk_noc_north_feed_out clk_noc_south_feed_out} {
     lappend trunk_nets [$block findNet $net_name]
 }

@@ -6,6 +6,12 @@ open_repair_session $build_dir/route/$design.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 read_routed_parasitics $build_dir/route/$design.odb $stage_dir/routed.spef $stage_dir/extract.log
+# The SDC is read again on the extracted wires, so that the port budgets count from the reference register that
+# sign-off picks, as in the patch stage (runs/046).
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+read_spef -corner ss $stage_dir/routed.spef
+read_spef -corner ff $stage_dir/routed.spef
 set report [open $stage_dir/summary.rpt w]
 puts $report "routed, before the repairs"
 close $report

@@ -89,9 +89,13 @@ remove_fillers
 global_route -start_incremental
 puts "$patch_stage: [swap_slow_hold_buffers 10.0] hold buffers swapped for plain buffers"
 repair_routed_slew
-buffer_slow_drivers
+# Nets are mended from 110 ps on, 10 ps inside the limit: runs/046 signed off with an AO21x2 driving 34 um to
+# its one load at 115.9 ps at SS (buffered_row[120]), against 107.9 ps in release 1.0.
+buffer_slow_drivers 110
+# Hold is repaired to 7 ps on this stage's extraction, which reads within 1 ps of sign-off: with 5 ps, runs/046
+# signed off at +5.3 ps at FF and +5.9 ps at SS, under release 1.0's +6.1 ps at SS.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 2
+repair_timing -hold -hold_margin 7 -setup_margin 0 -max_buffer_percent 2
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # new and resized cells are legalized around the others, and their nets lose their wires

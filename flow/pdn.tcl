@@ -19,7 +19,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Straps on M5 every 2.7 um and an M8 and M9 mesh at 4.0 um keep the static drop at the bus stages' strips,
 # the densest load, within its limit when the grid is fed only at the bumps. At 5.4 um and 10.8 um the strips
 # dropped 2.5% in an estimate (runs/017).
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+    -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # The M7 straps also cross the bus band, whose pins take every other track, so that the bus stages in their
@@ -60,6 +61,37 @@ foreach inst [$block getInsts] {
 if {$unconnected} {
     error "$unconnected supply pins on no net"
 }
+# M4 to M5 vias on each macro's rails, the macro's tie to the grid (see the floorplan's state macros)
+set report [open $stage_dir/macro_vias.rpt w]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set line [format "%-40s" [$inst getName]]
+    foreach net_name {VDD VSS} {
+        set count 0
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} {
+                    continue
+                }
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                if {[[$via getBottomLayer] getName] ne "M4"} {
+                    continue
+                }
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    incr count
+                }
+            }
+        }
+        append line [format " %s %4d" $net_name $count]
+    }
+    puts $report $line
+}
+close $report
 check_power_grid -net VDD -error_file $stage_dir/VDD.rpt
 check_power_grid -net VSS -error_file $stage_dir/VSS.rpt
 

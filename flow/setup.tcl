@@ -75,6 +75,13 @@ set signal_layer_min M2
 set signal_layer_max M7
 set clock_layer_min M4
 
+# The M5 supply straps, one ground and one power strap every pitch, the ground strap first at the offset from
+# the core's west edge. The pdn stage draws them and the floorplan aligns the bucket state macros to them.
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.7
+set m5_strap_offset 0.3
+
 set thread_count 8
 
 # Read the Liberty of each named corner. OpenROAD only.
@@ -156,13 +163,21 @@ proc repair_routed_slew {} {
 # wire estimate, which held 35 um of buffered_row[36] behind an AO21x2 within the limit where the extraction read
 # 120.5 ps at the driver and 137.7 ps at its one load; three patch rounds left that net as it was (runs/030).
 # Each such net whose driver is a cell weaker than BUFx6f gets a BUFx6f beside the driver, which then drives
-# all the net's loads. A pin on a net that this cannot mend is listed. Returns the number of buffers.
+# all the net's loads. A pin on a net that this cannot mend is listed. Given a slew limit in ps, pins are judged
+# against it in place of the grade set-up's 120 ps, which is set again after. Returns the number of buffers.
 # OpenROAD only.
-proc buffer_slow_drivers {} {
+proc buffer_slow_drivers {{slew_limit ""}} {
     set block [ord::get_db_block]
+    if {$slew_limit ne ""} {
+        set_max_transition $slew_limit [current_design]
+    }
     utl::teeStringBegin
     report_check_types -max_slew -violators
     set report [utl::teeStringEnd]
+    if {$slew_limit ne ""} {
+        # the grade set-up's limit again
+        set_max_transition 120 [current_design]
+    }
     set nets {}
     foreach line [split $report "\n"] {
         if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match pin_name]} {
