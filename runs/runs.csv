@@ -48,3 +48,4 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 044,2026-12-27,cts (repeatability),runs/042 placement database,,,,,,,,3739,"two runs of the clock stage on one placement gave two databases (one register mirrored differently): optimize_mirroring orders equal nets by memory address; mirroring moved to a child process, three runs gave runs/042's database"
 045,2026-12-27,cts and clock nets routed alone (trials),rebuilds of the flow from synthesis,,,,,,,,,"clock wire below M6 with the clock nets routed alone: 89.2 um (runs/043's guides) to 37.6 um (leaf copies, delay lines and tree cells clear of the strap pairs, gate feed nets guided)"
 046,2026-12-27,signoff (make signoff of 6f25490 from an empty build beside the lock; patch to signoff made again for bf85765 in the same build),clean clone of 6f25490,18.5,,5.3,0,0,6324.6,,3836,"SIGNOFF PASS, 29 checks pass (lock among them); first make's sign-off missed hold at SS by 0.3 fs (patch stage read the SDC before the wires), fixed in bf85765; clock wire below M6 33.3 um (119.7 in runs/042); worse than release 1.0 in hold SS (5.9 ps), data slew (115.9 ps), clock-tree pin slew (60.5 ps), clk_core port skew (33.9 ps), VDD drop (1.21%): not released"
+047,2026-12-27,signoff (one make signoff of 972a1f2 from an empty build beside the lock),clean clone of 972a1f2 (flow of bf85765),18.5,,5.3,0,0,6324.6,,3836,"SIGNOFF PASS, 29 checks pass; the same layout as runs/046 from synthesis to GDS (stage databases up to the clock stage by hash, route, ECO and final by DEF, netlist and GDS without dates); clock wire below M6 33.3 um"
