@@ -118,8 +118,75 @@ set state_even [find_macro fakeregfile_128x64 u_buffer_manager.u_state_even.*]
 set state_odd [find_macro fakeregfile_128x64 u_buffer_manager.u_state_odd.*]
 set state_width [expr {[[$state_even getMaster] getWidth] / double($dbu)}]
 set state_height [expr {[[$state_even getMaster] getHeight] / double($dbu)}]
-place_macro_at $state_even [snap [expr {$center_x - $state_channel / 2 - $state_width}] $site_width] [expr {$buffer_bottom - $state_height}] R0
-place_macro_at $state_odd [snap [expr {$center_x + $state_channel / 2}] $site_width] [expr {$buffer_bottom - $state_height}] R0
+
+# The macros' M4 supply rails take their current from the M5 straps that cross them. The state macros hold the
+# block's worst static drop, at their VDD pins, and one site of move decides whether three or four VDD straps
+# are tied to an 8.36 um macro: the die one site narrower moved both macros 54 nm west, the odd macro lost one
+# VDD strap (132 against 176 M4 to M5 vias) and the drop rose from 1.10% to 1.21% (runs/046 against runs/042).
+# A strap that only partly covers the end of a rail got its vias in some places and not in others (a trial of
+# this stage), so each state macro takes the site within half a strap pitch of its place that puts the most VDD
+# straps wholly on its rails, then the most VSS straps, then the nearest. The pdn stage reports the vias.
+proc rail_span {master} {
+    set lo ""
+    set hi ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M4"} {
+                    continue
+                }
+                set lo [expr {$lo eq "" ? [$shape xMin] : min($lo, [$shape xMin])}]
+                set hi [expr {$hi eq "" ? [$shape xMax] : max($hi, [$shape xMax])}]
+            }
+        }
+    }
+    if {$lo eq ""} {
+        error "[$master getName] has no M4 supply rail"
+    }
+    return [list [expr {$lo / double($::dbu)}] [expr {$hi / double($::dbu)}]]
+}
+proc straps_across {lo hi first} {
+    global m5_strap_pitch m5_strap_width
+    set count 0
+    set start [expr {$first + ceil(($lo - $first) / $m5_strap_pitch - 1e-9) * $m5_strap_pitch}]
+    while {$start + $m5_strap_width <= $hi + 1e-9} {
+        incr count
+        set start [expr {$start + $m5_strap_pitch}]
+    }
+    return $count
+}
+proc strap_aligned_x {x master} {
+    global site_width margin_x m5_strap_pitch m5_strap_width m5_strap_spacing m5_strap_offset
+    lassign [rail_span $master] rail_lo rail_hi
+    set ground_first [expr {$margin_x + $m5_strap_offset - $m5_strap_width / 2}]
+    set power_first [expr {$ground_first + $m5_strap_width + $m5_strap_spacing}]
+    set reach [expr {int(floor($m5_strap_pitch / 2 / $site_width))}]
+    set best {}
+    for {set step -$reach} {$step <= $reach} {incr step} {
+        set candidate [snap [expr {$x + $step * $site_width}] $site_width]
+        set lo [expr {$candidate + $rail_lo}]
+        set hi [expr {$candidate + $rail_hi}]
+        set score [list [straps_across $lo $hi $power_first] [straps_across $lo $hi $ground_first] [expr {-abs($step)}]]
+        if {$best eq "" || [lindex $score 0] > [lindex $best 1 0] \
+            || ([lindex $score 0] == [lindex $best 1 0] && [lindex $score 1] > [lindex $best 1 1]) \
+            || ([lindex $score 0] == [lindex $best 1 0] && [lindex $score 1] == [lindex $best 1 1] \
+                && [lindex $score 2] > [lindex $best 1 2])} {
+            set best [list $candidate $score]
+        }
+    }
+    puts [format "state macro at %.3f um: %d VDD and %d VSS straps wholly on its rails, %.3f um from its place" \
+        [lindex $best 0] [lindex $best 1 0] [lindex $best 1 1] [expr {[lindex $best 0] - $x}]]
+    return [lindex $best 0]
+}
+place_macro_at $state_even [strap_aligned_x [snap [expr {$center_x - $state_channel / 2 - $state_width}] $site_width] \
+    [$state_even getMaster]] \
+    [expr {$buffer_bottom - $state_height}] R0
+place_macro_at $state_odd [strap_aligned_x [snap [expr {$center_x + $state_channel / 2}] $site_width] \
+    [$state_odd getMaster]] \
+    [expr {$buffer_bottom - $state_height}] R0
 
 # pins on tracks, by bit
 proc track {offset pitch value} {

@@ -75,7 +75,8 @@ set signal_layer_min M2
 set signal_layer_max M7
 set clock_layer_min M4
 
-# The M5 supply straps, one ground and one power strap every pitch, drawn by the pdn stage.
+# The M5 supply straps, one ground and one power strap every pitch, the ground strap first at the offset from
+# the core's west edge. The pdn stage draws them and the floorplan aligns the bucket state macros to them.
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 2.7
