@@ -81,35 +81,6 @@ proc swap_slow_hold_buffers {hold_margin} {
     return $swaps
 }
 
-# Clock nets above the leaves whose loads read over 55 ps at SS on the extracted wires take the clock trunk's wide
-# rule and are routed again with the nets that the repairs touch. The clock stage sizes the tree's drivers on its
-# placement estimate, which read the long nets of the clk_core tree's top levels low: on runs/048's final database
-# delaynet_20_clk_core (BUFx16f, 150 um across) gave 69.9 ps at SS and clknet_1_0__leaf_clk_core (BUFx24,
-# 140 um) 67.5 ps, where release 1.0 had 57.9 ps at worst. A net already on a rule is left as it is. Returns the
-# nets. OpenROAD only.
-proc widen_slow_clock_nets {slew_limit} {
-    set widened {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL" || ![clock_net_above_leaves $net]} {
-            continue
-        }
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
-            }
-        }
-        if {$worst > $slew_limit} {
-            assign_ndr -ndr clock_trunk_wide -net [$net getName]
-            puts [format "%s: %s on the wide rule, worst load %.1f ps" $::patch_stage [$net getName] $worst]
-            lappend widened $net
-        }
-    }
-    return $widened
-}
-set widened [widen_slow_clock_nets 55.0]
-
 # repairs, the bus nets free as in the ECO stage
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
@@ -154,17 +125,11 @@ foreach inst $changed {
         }
     }
 }
-foreach net $widened {
-    if {[lsearch -exact $touched $net] < 0} {
-        lappend touched $net
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "$patch_stage: [llength $changed] cells new or resized, [llength $widened] clock nets widened, [llength $touched] nets to route again"
+puts "$patch_stage: [llength $changed] cells new or resized, [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion
 
 # A round that changes nothing leaves the routed wires as they are.
-if {[llength $touched]} {
+if {[llength $changed]} {
     route_repaired $stage_dir 4
 }
 fill_and_count $stage_dir
