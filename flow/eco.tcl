@@ -20,32 +20,6 @@ report_worst_slack -min >> $stage_dir/summary.rpt
 report_tns >> $stage_dir/summary.rpt
 report_check_types -max_slew -max_capacitance -violators >> $stage_dir/summary.rpt
 
-# Clock nets above the leaves whose loads read over 55 ps at SS on the route stage's extracted wires take the clock
-# trunk's wide rule (clock stage) and are routed again with every other net below. The clock stage sizes the
-# tree's drivers on its placement estimate, which reads the long nets of the clk_core tree's top levels low: on
-# runs/048's final database delaynet_20_clk_core (BUFx16f, 150 um across) gave 69.9 ps at SS and
-# clknet_1_0__leaf_clk_core (BUFx24, 140 um) 67.5 ps, where release 1.0 had 57.9 ps at worst. Widened in the
-# patch stage instead, the incremental route of nine such nets among the kept wires ended with 1,415 violations
-# (runs/049). A net already on a rule is left as it is.
-set widened {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL" || ![clock_net_above_leaves $net]} {
-        continue
-    }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-    }
-    if {$worst > 55.0} {
-        assign_ndr -ndr clock_trunk_wide -net [$net getName]
-        puts [format "eco: %s on the wide rule, worst load %.1f ps" [$net getName] $worst]
-        lappend widened $net
-    }
-}
-
 # Each net's pins with their cells' masters and places, to find the nets that the repairs touch.
 proc net_pins {net} {
     set pins {}
@@ -158,14 +132,14 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    if {([$net getNonDefaultRule] ne "NULL" || [clock_net_above_leaves $net]) && [lsearch -exact $widened $net] < 0
+    if {([$net getNonDefaultRule] ne "NULL" || [clock_net_above_leaves $net])
         && [info exists before([$net getName])] && $before([$net getName]) eq [net_pins $net]} {
         incr kept_wires
         continue
     }
     odb::dbWire_destroy [$net getWire]
 }
-puts "eco: $touched nets touched, [llength $widened] clock nets widened, every net routed again but $kept_wires clock nets above the leaves"
+puts "eco: $touched nets touched, every net routed again but $kept_wires clock nets above the leaves"
 global_route -end_incremental -allow_congestion
 global_route_with_clock_layers $stage_dir/congestion.rpt
 
