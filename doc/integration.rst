@@ -3,7 +3,7 @@ Integration notes
 
 The chip holds eight range partitioners, one per DIMM. Each is placed as a hard block of 127.818 by 204.660 um with rows entering on its west edge and writes, descriptors and free pages leaving or entering on its east edge. The merge engine's read-return bus passes through the block from its north edge to its south edge, so blocks and the bus can be stacked in one column without routing the bus around them.
 
-Release 1.0 of the block is the final database of runs/042, a clean rebuild of commit fade237 by ``make signoff``. The ``signoff`` command gives SIGNOFF PASS on it, in the sign-off run and in ``signoff run --release`` on the same build. One of the project's own checks is open, so the block is not signed off against every target of the specification: 119.7 um of clock wire above the leaf buffers runs below M6 (section Layers). The figures on this page come from that database unless another run is named. The layout figures here (pins, clock arrivals, port registers) come from ``make integration-figures`` on it, and the views were built and read back on it (``make views``, ``make check-views``). Main's flow builds a later candidate (runs/046) that is not released, and no figure on this page comes from it.
+Release 1.0 of the block is the final database of runs/042, a clean rebuild of commit fade237 by ``make signoff``. The ``signoff`` command gives SIGNOFF PASS on it, in the sign-off run and in ``signoff run --release`` on the same build. One of the project's own checks is open, so the block is not signed off against every target of the specification: 119.7 um of clock wire above the leaf buffers runs below M6 (section Layers). The figures on this page come from that database unless another run is named. The layout figures here (pins, clock arrivals, port registers) come from ``make integration-figures`` on it, and the views were built and read back on it (``make views``, ``make check-views``). Main's flow has since built two later candidates (runs/046 and runs/048) that are not released, and no figure on this page comes from them.
 
 Views
 -----

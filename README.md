@@ -4,11 +4,11 @@ The range partitioner is one block of a sort offload accelerator. It takes one 6
 
 **Status: release 1.0 stands. The `signoff` command passes on it, but the block is not signed off against every target of the specification,** because one of the project's own checks stays open (clock wire below M6, below). Release 1.0 is runs/042, one clean `make signoff` of commit fade237 from an empty build folder: SIGNOFF PASS with 28 checks passing, and `signoff run --release` on the same build gives SIGNOFF PASS (28 passed) after the `--record` run.
 
-The flow on main builds a release candidate, runs/046 (commit bf85765): SIGNOFF PASS with 29 checks passing, the `lock` check among them, setup +18.5 ps at SS with aging against +11.7 ps, and 33.3 um of clock wire below M6 against 119.7 um. A release 1.1 is made only if it is no worse than release 1.0 in every figure, and the candidate is worse in five, each within its limit: hold at SS +5.9 ps (release 1.0: +6.1 ps), the worst data transition 115.9 ps (107.9 ps), the worst clock-tree pin slew 60.5 ps at SS and 52.3 ps at FF (57.9 and 49.1 ps), the clk_core port skew 33.9 ps (32.2 ps) and the static drop on VDD 1.21% (1.10%). So release 1.0 stands, and the hand-off views, the `--record` and `--release` runs and the integration figures were not made for the candidate.
+The flow on main (commit c76a63e's flow files) builds runs/048, one clean `make signoff` from an empty build folder beside the lock: SIGNOFF PASS with 29 checks passing, the `lock` check among them. Against release 1.0 it is better in setup (+13.1 against +11.7 ps at SS with aging), in hold at every corner (+7.1 ps at FF, +22.8 at SS, +14.6 at TT), in port skew (21.2 and 3.5 ps), in the static drop (1.058% VDD, 1.025% VSS) and in the worst data transition (107.8 ps), and its clock wire below M6 is 65.3 um against 119.7 um. It is worse in two figures: the worst clock-tree pin, 69.9 ps at SS and 60.7 ps at FF against 57.9 and 49.1 ps (within the 70 ps limit), and the workload's power, 85.32 against 85.26 mW. A release 1.1 is made only if it is no worse than release 1.0 in every figure, so release 1.0 stands, and the hand-off views, the `--record` and `--release` runs and the integration figures were not made for runs/048. The earlier candidate, runs/046 (bf85765's flow), has the lowest clock wire below M6 so far, 33.3 um, and is worse than release 1.0 in five figures; one clean `make signoff` of its flow gives the same layout again (runs/047).
 
 Release 1.0's setup is +11.7 ps at SS with OCV and aging, and its hold is +4.5 ps at FF and +6.1 ps at SS. No data or clock pin exceeds 120 ps (worst 107.9 ps at SS). Port skew is 32.2 ps on clk_core and 5.1 ps on clk_noc, the static drop is 1.10%, and the workload draws 85.3 mW. Every own check passes but one: 119.7 um of the clock wire above the leaves lies below M6. The clock-tree pin slew passes (57.9 ps at SS against 70), as do the SLVT share (0%), the four-state simulations of RTL and netlist and the scan shift through the 12 chains.
 
-Release 1.0's two layouts (runs/041 and runs/042, the same flow) need not have come from two kinds of machine: the clock stage's mirroring took nets of equal length in memory-address order, so the same stage gave either database from run to run on one machine. The flow now mirrors in a child process, and two builds on one machine gave the same databases up to the clock stage (runs/044, runs/046). Main's flow no longer builds release 1.0, which commit fade237 rebuilds as one of its two layouts.
+Release 1.0's two layouts (runs/041 and runs/042, the same flow) need not have come from two kinds of machine: the clock stage's mirroring took nets of equal length in memory-address order, so the same stage gave either database from run to run on one machine. The flow now mirrors in a child process. Two builds on one machine gave the same databases up to the clock stage (runs/044, runs/046), and a clean rebuild of runs/046's flow gave its layout again from synthesis to GDS, compared by DEF, netlist and GDS without their dates (runs/047). Main's flow no longer builds release 1.0, which commit fade237 rebuilds as one of its two layouts.
 
 ![routed block of release 1.0, cells by unit, filler cells left out](doc/images/routed.png)
 
@@ -16,40 +16,40 @@ Release 1.0's two layouts (runs/041 and runs/042, the same flow) need not have c
 
 Every SRAM figure rests on a typical-only view and is an estimate.
 
-| target | limit | release 1.0, runs/042 (final database, commit fade237) | candidate, runs/046 (commit bf85765) |
+| target | limit | release 1.0, runs/042 (final database, commit fade237) | main's flow, runs/048 (commit c76a63e) |
 |---|---|---|---|
 | row rate, any key distribution | 100% | 100% (bench `+test=workload`) | 100% |
 | row latency without back-pressure | at most 18 cycles | 10 | 10 |
-| setup, SS, OCV and aging | slack at least 0 | +11.7 ps (+48.8 ps without aging) | +18.5 ps |
-| hold, every mode, SS, TT and FF | slack at least 0 | +4.5 ps (FF), +6.1 ps (SS), +5.4 ps (TT) | +5.3 ps (FF), **+5.9 ps (SS)**, +9.1 ps (TT) |
-| transition, data and clock | 120 ps | none over (107.9 ps at SS) | none over (**115.9 ps** at SS) |
-| clock pin slew at TT (sign-off) | 60 ps | 44.5 ps | 26.9 ps |
-| clock-tree pin slew, every corner and mode (specification) | 70 ps | 57.9 ps at SS, 49.1 ps at FF | **60.5 ps** at SS, **52.3 ps** at FF |
-| port skew | 50 ps / 45.5 ps from the mean | 32.2 ps clk_core, 5.1 ps clk_noc (func at SS) | **33.9 ps**, 4.2 ps |
-| clock routing above the leaves | M6 and M7 only | **119.7 um below M6** (open) | **33.3 um below M6** (open) |
-| static IR drop, bump feeds | 2% per rail | 1.10% VDD, 1.03% VSS | **1.21%**, 0.93% |
+| setup, SS, OCV and aging | slack at least 0 | +11.7 ps (+48.8 ps without aging) | +13.1 ps, at an SRAM input (estimate); clk_noc +22.0 ps |
+| hold, every mode, SS, TT and FF | slack at least 0 | +4.5 ps (FF), +6.1 ps (SS), +5.4 ps (TT) | +7.1 ps (FF), +22.8 ps (SS), +14.6 ps (TT) |
+| transition, data and clock | 120 ps | none over (107.9 ps at SS) | none over (107.8 ps at SS) |
+| clock pin slew at TT (sign-off) | 60 ps | 44.5 ps | 27.2 ps |
+| clock-tree pin slew, every corner and mode (specification) | 70 ps | 57.9 ps at SS, 49.1 ps at FF | **69.9 ps** at SS, **60.7 ps** at FF |
+| port skew | 50 ps / 45.5 ps from the mean | 32.2 ps clk_core, 5.1 ps clk_noc (func at SS) | 21.2 ps, 3.5 ps |
+| clock routing above the leaves | M6 and M7 only | **119.7 um below M6** (open) | **65.3 um below M6** (open; 33.3 um in runs/046 and runs/047) |
+| static IR drop, bump feeds | 2% per rail | 1.10% VDD, 1.03% VSS | 1.06%, 1.02% |
 | DRC, LVS, routing | no error | pass, pass, pass; 0 router violations | pass, pass, pass; 0 router violations |
 | SLVT share | at most 28% | 0% | 0% |
 | outline | 1.6 times taller than wide | 1.600 (core 123.498 x 197.640 um) | 1.601 (core 123.444 x 197.640 um) |
 | starting utilization | 52% | 52.0% | 52.0% |
-| signal layers | M1 to M7 | M2 to M7, 550,046 um of wire | M2 to M7, 542,060 um |
-| placed cells | about 50,000 | 44,905 (macros aside) | 44,645 |
-| power, workload | none | 85.3 mW | 84.8 mW |
+| signal layers | M1 to M7 | M2 to M7, 550,046 um of wire | M2 to M7, 548,887 um |
+| placed cells | about 50,000 | 44,905 (macros aside) | 45,373 |
+| power, workload | none | 85.3 mW (85.26) | **85.32 mW** |
 | RTL coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | the same |
 | scan shift, four-state simulation | every chain, no unknown control output | pass (12 chains) and pass (RTL and netlist) | the same |
 
-The candidate's figures in bold are those worse than release 1.0's; the clock wire below M6 is open in both.
+The figures of runs/048 in bold are those worse than release 1.0's; the clock wire below M6 is open in both. runs/046 (bf85765's flow, and runs/047, its clean rebuild) had +18.5 ps setup, +5.3 / +5.9 / +9.1 ps hold at FF / SS / TT, 115.9 ps data transition, 60.5 ps at the worst clock-tree pin, 33.9 ps port skew, 1.21% drop on VDD and 84.84 mW.
 
 ## Release 1.0
 
-Release 1.0 is the routed block of runs/042 (commit fade237, whose flow builds it; main has since changed the RTL and the flow for the candidate of runs/046), handed to chip integration as:
+Release 1.0 is the routed block of runs/042 (commit fade237, whose flow builds it; main has since changed the RTL and the flow for the candidates of runs/046 and runs/048), handed to chip integration as:
 
 - the routed layout (GDS, DEF, database), the abstract LEF, the gate-level netlist, the extracted SPEF, the SDC of each mode written with plain numbers, and the timing models at SS (grade set-up with aging), TT and FF, built by `make final` and `make views` and read back by `make check-views`;
 - the grade report, runs/042-grade-report.rst (`make grade-report`), with the pictures of the routed block and of the clock nets above the leaves in `doc/images`;
 - the integration notes, `doc/integration.rst`, with figures from runs/042 (`make integration-figures`).
 
-Open at release, and standing in `signoff/pending` with its figure and cause: 119.7 um of clock wire above the leaf buffers lies below M6 (M5 51.6, M4 44.0, M3 21.7, M2 2.4 um). Of it, 90.9 um lies in 52 pieces of 1.0 to 3.6 um within 3 um of a pin of their net, where the route from a clock buffer's pin to M6 steps sideways on M2 to M5, and 23.7 um in 11 vertical M5 pieces under the M7 supply straps, where the vertical run found no M7 track (`make clock-layer-pieces`). Three attempts (runs/025, runs/031, runs/034) reduced it from 1,928 um without reaching zero. A fourth, run after the release in a clone with the change in runs/043-clock-guides-reroute.patch, kept the clock nets' guides off the supply straps and routed the counted nets again: it cleared the pieces under straps and left 56.8 um on its final database, but setup at SS fell from +11.7 to -2.9 ps, so it was not taken into the flow then (runs/043). A fifth, main's flow of runs/046, takes that guide change and adds wide clock leaves split in the clock stage, delay lines and tree cells clear of the strap pairs, the gate feed nets among the guided nets and the route stage's clock wires kept through the ECO stage (runs/045): its candidate has 33.3 um in 22 pieces of 1.0 to 2.8 um beside pins, none under a strap, with setup at +18.5 ps, and is not released (above). The clock-tree pin slew, which these pieces could raise, passes (57.9 ps at SS against 70 ps).
+Open at release, and standing in `signoff/pending` with its figure and cause: 119.7 um of clock wire above the leaf buffers lies below M6 (M5 51.6, M4 44.0, M3 21.7, M2 2.4 um). Of it, 90.9 um lies in 52 pieces of 1.0 to 3.6 um within 3 um of a pin of their net, where the route from a clock buffer's pin to M6 steps sideways on M2 to M5, and 23.7 um in 11 vertical M5 pieces under the M7 supply straps, where the vertical run found no M7 track (`make clock-layer-pieces`). Three attempts (runs/025, runs/031, runs/034) reduced it from 1,928 um without reaching zero. A fourth, run after the release in a clone with the change in runs/043-clock-guides-reroute.patch, kept the clock nets' guides off the supply straps and routed the counted nets again: it cleared the pieces under straps and left 56.8 um on its final database, but setup at SS fell from +11.7 to -2.9 ps, so it was not taken into the flow then (runs/043). A fifth, main's flow of runs/046, takes that guide change and adds wide clock leaves split in the clock stage, delay lines and tree cells clear of the strap pairs, the gate feed nets among the guided nets and the route stage's clock wires kept through the ECO stage (runs/045): its candidate has 33.3 um in 22 pieces of 1.0 to 2.8 um beside pins, none under a strap, with setup at +18.5 ps, and is not released (above). Main's flow (runs/048) changes the floorplan, and with it the whole placement: its 65.3 um lie in 20 pieces beside pins, 35.7 um of them in one net (`clknet_1_0_0_u_tree_flops.splitter_node[28].load_clock`, two vertical M5 runs near the west edge from its driver's pin) and 29.6 um in 19 short pieces of runs/046's kind. The clock-tree pin slew, which these pieces could raise, passes in release 1.0 (57.9 ps at SS against 70 ps).
 
 ## Closed and open
 
@@ -58,14 +58,14 @@ Open at release, and standing in `signoff/pending` with its figure and cause: 11
 | specification, interface, integration notes, review table | written; the repeater channel has its own review rows (R10, T1 to T4); the specification's floorplan and cell figures follow the synthesis of the frozen RTL; the integration notes give pins, clock arrivals, port registers, supply and layers from runs/042 (`make integration-figures`) |
 | RTL, bench, reference model, coverage, mutants | RTL frozen at db66234 for release 1.0 and changed once since, with its reason, at d513b57 (the row buffer's `read_bank` copied for each slice of the read multiplexer); the bench and model stand in the lock as release 1.0 has them, and `lock` passes (runs/046); pass in CI and in the full sign-off runs |
 | constraints for func and shift, grade set-up | written; `sdc`, `constrained` and `exceptions` pass |
-| floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; `placement`, `macros`, `grid` and `ir` pass |
-| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034), on the rule `clock_trunk_wide` with 104 nm spacing (runs/037), which the clk_core tree's top net shares; `clocks` passes (port skew 32.2 ps, runs/042) and every clock-tree pin is within 70 ps at SS and FF (worst 57.9 ps, runs/042). Main's flow (candidate runs/046) also splits wide leaves among copies of their leaf buffer, puts each gate's feed and delay buffers in one line clear of the supply strap pairs and moves other tree cells off the pairs (runs/045), and mirrors cells in a child process so that the stage repeats (runs/044); its worst clock-tree pin is 60.5 ps at SS |
+| floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; in main's flow the bucket state macros stand where four VDD straps lie wholly on their M4 rails, which took the VDD drop from 1.21% (runs/046) to 1.06% (runs/048); `placement`, `macros`, `grid` and `ir` pass |
+| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034), on the rule `clock_trunk_wide` with 104 nm spacing (runs/037), which the clk_core tree's top net shares; `clocks` passes (port skew 32.2 ps, runs/042) and every clock-tree pin is within 70 ps at SS and FF (worst 57.9 ps, runs/042). Main's flow (candidate runs/046) also splits wide leaves among copies of their leaf buffer, puts each gate's feed and delay buffers in one line clear of the supply strap pairs and moves other tree cells off the pairs (runs/045), and mirrors cells in a child process so that the stage repeats (runs/044); its worst clock-tree pin is 60.5 ps at SS. Main's flow (runs/048) also puts the free registers' top net on the wide rule (40.7 ps at its far load), and its worst clock-tree pins, 69.9 ps and 67.5 ps at SS, are on the tree builder's top-level nets of 140 to 150 um, which the clock stage's placement estimate reads low. Widening such nets after routing was tried in the patch stage (1,415 router violations left, runs/049) and in the ECO stage (their wire left the clock layers, 211.9 um below M6, runs/050) and is not in the flow; open |
 | routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 7 iterations in 40 min (runs/042), every trunk run on M7; `routing`, `drc` and `lvs` pass (runs/042). Open: 119.7 um of clock wire below M6, in pieces near clock buffers' pins and under the M7 straps (runs/042), after three attempts; a fourth trial (guides off the supply straps, counted nets routed again) reached 56.8 um with setup at -2.9 ps (runs/043); main's flow takes that change, guides the nets that feed clock gates too and keeps the route stage's clock wires through the ECO stage, and its candidate has 33.3 um in 22 short pieces beside pins (runs/046) |
-| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the route-stage wires of the nets on the trunk rule; the router reads those kept wires at the layer's default width, which the rule's 104 nm spacing allows for (runs/037, runs/038); the patch stage runs three rounds, swaps a hold buffer on a slow net for the plain buffer of its width in place (runs/040) and puts a BUFx6f beside another driver that repair_design leaves slow; `electrical` passes with no pin over 120 ps (runs/041, runs/042). Legalizing new buffers with their kept neighbours free cost 53 ps of setup and was reverted (runs/040). In main's flow the patch stage reads the SDC again on the extracted wires, since read before them it picked another reference register for the port budgets than the sign-off and missed a hold path by 0.3 fs (runs/046) |
+| ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the route-stage wires of the nets on the trunk rule; the router reads those kept wires at the layer's default width, which the rule's 104 nm spacing allows for (runs/037, runs/038); the patch stage runs three rounds, swaps a hold buffer on a slow net for the plain buffer of its width in place (runs/040) and puts a BUFx6f beside another driver that repair_design leaves slow; `electrical` passes with no pin over 120 ps (runs/041, runs/042). Legalizing new buffers with their kept neighbours free cost 53 ps of setup and was reverted (runs/040). In main's flow the patch stage reads the SDC again on the extracted wires, since read before them it picked another reference register for the port budgets than the sign-off and missed a hold path by 0.3 fs (runs/046); the ECO stage does the same since c76a63e, and the patch stage mends weak drivers from 110 ps on and repairs hold to 7 ps (runs/048: worst data transition 107.8 ps, hold +7.1 ps at FF) |
 | final database, GDS, DEF, netlist, views | built by `make final` and `make views` from runs/042's final database and read back by `make check-views`: the LEF's 2,323 pins by name, edge and layer, both SDCs in a fresh session without a warning and naming every port, the SS model within 1.0 ps of the flat block at SS with the grade set-up at 12 ports; the release's hand-off (runs/042) |
 | grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). Copy from the sign-off run: runs/042-grade-report.rst; the pictures in `doc/images` (routed block, clock nets) are from runs/042 |
 | hold buffers | classified on the final database of runs/022 (runs/024): 3,499 in all, 1,855 on scan shift paths inside one clock gate, 609 on the row inputs, 1,211 within 20 um of the west edge; not reduced. The patch stage swaps one on a slow net for a plain buffer in runs/042 (two in runs/041) |
-| full sign-off run | release 1.0, runs/042: one clean `make signoff` of fade237 from an empty build folder, SIGNOFF PASS, 28 checks pass; `--record` run SIGNOFF PASS (`runs/signoff.csv`, e674270); `--release` run SIGNOFF PASS, 28 passed. The own check of clock wire below M6 fails (119.7 um), so make ends with status 2. Candidate, runs/046: `make signoff` of 6f25490 from an empty build folder beside the lock, the patch to sign-off stages made again for bf85765 in the same build, SIGNOFF PASS, 29 checks pass; not released, so no `--record` or `--release` run |
+| full sign-off run | release 1.0, runs/042: one clean `make signoff` of fade237 from an empty build folder, SIGNOFF PASS, 28 checks pass; `--record` run SIGNOFF PASS (`runs/signoff.csv`, e674270); `--release` run SIGNOFF PASS, 28 passed. The own check of clock wire below M6 fails (119.7 um), so make ends with status 2. Candidate, runs/046: `make signoff` of 6f25490 from an empty build folder beside the lock, the patch to sign-off stages made again for bf85765 in the same build, SIGNOFF PASS, 29 checks pass; not released, so no `--record` or `--release` run. runs/047: one clean `make signoff` of 972a1f2 (bf85765's flow) from an empty build folder beside the lock, SIGNOFF PASS, 29 checks pass, runs/046's layout again. Main's flow, runs/048: one clean `make signoff` of c76a63e from an empty build folder beside the lock, SIGNOFF PASS, 29 checks pass; not released (two figures worse than release 1.0's), so no `--record` or `--release` run |
 
 Every check that has not passed stands in `signoff/pending` with its figure and cause.
 
