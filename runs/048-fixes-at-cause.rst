@@ -159,3 +159,7 @@ Stages
 
 Stage hashes (sha256, first 16 digits): synth netlist a0e50116a499a521 (as runs/046), floorplan
 21e2113dca495b37, pdn ddf77a9c4fb63c09, place 190ffed30ba80d31, cts 7f37856b8b90049f.
+
+The grade report of this run is runs/048-grade-report.rst (``make grade-report``), and its pictures are
+``doc/images/runs048_routed.png`` (the final stage's picture) and ``doc/images/runs048_clock_nets.png`` (the clock
+nets above the leaves; the red line near the west edge is the M5 run named above).
