@@ -158,7 +158,19 @@ Stages
      - 0.8 GB
 
 Stage hashes (sha256, first 16 digits): synth netlist a0e50116a499a521 (as runs/046), floorplan
-21e2113dca495b37, pdn ddf77a9c4fb63c09, place 190ffed30ba80d31, cts 7f37856b8b90049f.
+21e2113dca495b37, pdn ddf77a9c4fb63c09, place 190ffed30ba80d31, cts 7f37856b8b90049f, route 4511f9d78daadc47, eco
+a26bcea3775cf878, patch3 and final bc680db5ae3fecd5, final netlist dccdfe6e13a20f14, GDS 7fdce6277e6298d3. From the
+route stage on, a database's bytes and the GDS's date records change from run to run with the same layout
+(runs/047), so a rebuild is compared by DEF, netlist and GDS without dates. A clean ``make signoff`` of a later
+commit whose flow files up to the route stage equal c76a63e's (ef18882, which widened slow clock nets in its ECO
+stage), stopped in its ECO stage, wrote the same route guides and the same global-route report as this run.
+
+Checks: ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``size``, ``equiv``, ``rtl``,
+``structure``, ``crossings``, ``placement``, ``macros``, ``grid``, ``routing``, ``power``, ``ir``, ``drc``, ``lvs``,
+``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``, ``goals``
+and ``record`` pass. Own checks: SLVT share 0.00%, clock-tree pins within 70 ps at SS and FF in both modes (worst
+69.9 ps), four-state simulations of RTL and netlist, scan shift through the 12 chains pass; the clock wire below
+M6 fails (65.339 um).
 
 The grade report of this run is runs/048-grade-report.rst (``make grade-report``), and its pictures are
 ``doc/images/runs048_routed.png`` (the final stage's picture) and ``doc/images/runs048_clock_nets.png`` (the clock
