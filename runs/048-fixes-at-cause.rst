@@ -9,8 +9,10 @@ flow's 8 threads. Two other flow runs shared the machine for most of it (2 h 39 
 Result: **SIGNOFF PASS**, 29 checks pass, ``lock`` among them (not applicable: frozen, antenna, rebuilt, levels,
 faults). Every own check passes but the clock wire below M6, 65.3 um. Against release 1.0 it is better in setup,
 in hold at every corner, in port skew, in the static drop on both rails and in the worst data transition; it is
-worse in the worst clock-tree pin (69.9 ps against 57.9 ps at SS, within the 70 ps limit) and in the workload's
-power (85.32 against 85.26 mW). It is not released: the next commit (430c6d8) treats the clock-tree pins.
+worse in the worst clock-tree pin (69.9 ps against 57.9 ps at SS, within the 70 ps limit by 0.1 ps), in setup at
+TT and FF (+139.2 and +199.6 ps against +149.9 and +207.3 ps) and in the workload's power (85.32 against
+85.26 mW). It is not released. runs/046 was worse in setup at TT and FF as well (+127.0 and +190.7 ps), which its
+record did not list among its worse figures.
 
 Machine: AMD EPYC (AVX2, no AVX-512), 15 cores, 47 GB; OpenROAD 26Q2, Yosys 0.69+post, KLayout 0.30.8,
 signoff 1.6d.
@@ -57,7 +59,11 @@ Figures
      - +11.7 ps
      - +18.5 ps
      - +13.1 ps, a path at an SRAM (estimate): ``u_buffer_manager._64_`` to the even state macro's
-       ``wdata_in[52]``; register paths: clk_core +13.1 (the same), clk_noc +22.0 ps (``scan_out[10]``)
+       ``wdata_in[52]``; clk_noc +22.0 ps (``scan_out[10]``)
+   * - setup at TT / FF
+     - +149.9 / +207.3 ps
+     - +127.0 / +190.7 ps
+     - **+139.2 / +199.6 ps**
    * - hold at FF / SS / TT
      - +4.5 / +6.1 / +5.4 ps
      - +5.3 / +5.9 / +9.1 ps

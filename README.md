@@ -4,7 +4,7 @@ The range partitioner is one block of a sort offload accelerator. It takes one 6
 
 **Status: release 1.0 stands. The `signoff` command passes on it, but the block is not signed off against every target of the specification,** because one of the project's own checks stays open (clock wire below M6, below). Release 1.0 is runs/042, one clean `make signoff` of commit fade237 from an empty build folder: SIGNOFF PASS with 28 checks passing, and `signoff run --release` on the same build gives SIGNOFF PASS (28 passed) after the `--record` run.
 
-The flow on main (commit c76a63e's flow files) builds runs/048, one clean `make signoff` from an empty build folder beside the lock: SIGNOFF PASS with 29 checks passing, the `lock` check among them. Against release 1.0 it is better in setup (+13.1 against +11.7 ps at SS with aging), in hold at every corner (+7.1 ps at FF, +22.8 at SS, +14.6 at TT), in port skew (21.2 and 3.5 ps), in the static drop (1.058% VDD, 1.025% VSS) and in the worst data transition (107.8 ps), and its clock wire below M6 is 65.3 um against 119.7 um. It is worse in two figures: the worst clock-tree pin, 69.9 ps at SS and 60.7 ps at FF against 57.9 and 49.1 ps (within the 70 ps limit), and the workload's power, 85.32 against 85.26 mW. A release 1.1 is made only if it is no worse than release 1.0 in every figure, so release 1.0 stands, and the hand-off views, the `--record` and `--release` runs and the integration figures were not made for runs/048. The earlier candidate, runs/046 (bf85765's flow), has the lowest clock wire below M6 so far, 33.3 um, and is worse than release 1.0 in five figures; one clean `make signoff` of its flow gives the same layout again (runs/047).
+The flow on main (commit c76a63e's flow files) builds runs/048, one clean `make signoff` from an empty build folder beside the lock: SIGNOFF PASS with 29 checks passing, the `lock` check among them. Against release 1.0 it is better in setup (+13.1 against +11.7 ps at SS with aging), in hold at every corner (+7.1 ps at FF, +22.8 at SS, +14.6 at TT), in port skew (21.2 and 3.5 ps), in the static drop (1.058% VDD, 1.025% VSS) and in the worst data transition (107.8 ps), and its clock wire below M6 is 65.3 um against 119.7 um. It is worse in three figures: the worst clock-tree pin, 69.9 ps at SS and 60.7 ps at FF against 57.9 and 49.1 ps (within the 70 ps limit, by 0.1 ps at SS), setup at TT and FF, +139.2 and +199.6 ps against +149.9 and +207.3 ps (at SS, the corner that binds, it is better), and the workload's power, 85.32 against 85.26 mW. A release 1.1 is made only if it is no worse than release 1.0 in every figure, so release 1.0 stands, and the hand-off views, the `--record` and `--release` runs and the integration figures were not made for runs/048. The earlier candidate, runs/046 (bf85765's flow), has the lowest clock wire below M6 so far, 33.3 um, and is worse than release 1.0 in five figures and, which its record did not list, in setup at TT and FF (+127.0 and +190.7 ps); one clean `make signoff` of its flow gives the same layout again (runs/047).
 
 Release 1.0's setup is +11.7 ps at SS with OCV and aging, and its hold is +4.5 ps at FF and +6.1 ps at SS. No data or clock pin exceeds 120 ps (worst 107.9 ps at SS). Port skew is 32.2 ps on clk_core and 5.1 ps on clk_noc, the static drop is 1.10%, and the workload draws 85.3 mW. Every own check passes but one: 119.7 um of the clock wire above the leaves lies below M6. The clock-tree pin slew passes (57.9 ps at SS against 70), as do the SLVT share (0%), the four-state simulations of RTL and netlist and the scan shift through the 12 chains.
 
@@ -20,7 +20,7 @@ Every SRAM figure rests on a typical-only view and is an estimate.
 |---|---|---|---|
 | row rate, any key distribution | 100% | 100% (bench `+test=workload`) | 100% |
 | row latency without back-pressure | at most 18 cycles | 10 | 10 |
-| setup, SS, OCV and aging | slack at least 0 | +11.7 ps (+48.8 ps without aging) | +13.1 ps, at an SRAM input (estimate); clk_noc +22.0 ps |
+| setup, SS, OCV and aging | slack at least 0 | +11.7 ps (+48.8 ps without aging); +149.9 ps at TT, +207.3 ps at FF | +13.1 ps, at an SRAM input (estimate); clk_noc +22.0 ps; **+139.2 ps** at TT, **+199.6 ps** at FF |
 | hold, every mode, SS, TT and FF | slack at least 0 | +4.5 ps (FF), +6.1 ps (SS), +5.4 ps (TT) | +7.1 ps (FF), +22.8 ps (SS), +14.6 ps (TT) |
 | transition, data and clock | 120 ps | none over (107.9 ps at SS) | none over (107.8 ps at SS) |
 | clock pin slew at TT (sign-off) | 60 ps | 44.5 ps | 27.2 ps |
