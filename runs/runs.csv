@@ -49,6 +49,6 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 045,2026-12-27,cts and clock nets routed alone (trials),rebuilds of the flow from synthesis,,,,,,,,,"clock wire below M6 with the clock nets routed alone: 89.2 um (runs/043's guides) to 37.6 um (leaf copies, delay lines and tree cells clear of the strap pairs, gate feed nets guided)"
 046,2026-12-27,signoff (make signoff of 6f25490 from an empty build beside the lock; patch to signoff made again for bf85765 in the same build),clean clone of 6f25490,18.5,,5.3,0,0,6324.6,,3836,"SIGNOFF PASS, 29 checks pass (lock among them); first make's sign-off missed hold at SS by 0.3 fs (patch stage read the SDC before the wires), fixed in bf85765; clock wire below M6 33.3 um (119.7 in runs/042); worse than release 1.0 in hold SS (5.9 ps), data slew (115.9 ps), clock-tree pin slew (60.5 ps), clk_core port skew (33.9 ps), VDD drop (1.21%): not released"
 047,2026-12-27,signoff (one make signoff of 972a1f2 from an empty build beside the lock),clean clone of 972a1f2 (flow of bf85765),18.5,,5.3,0,0,6324.6,,3836,"SIGNOFF PASS, 29 checks pass; the same layout as runs/046 from synthesis to GDS (stage databases up to the clock stage by hash, route, ECO and final by DEF, netlist and GDS without dates); clock wire below M6 33.3 um"
-048,2026-12-27,signoff (one make signoff of c76a63e from an empty build beside the lock),clean clone of c76a63e,13.1,,7.1,0,0,6408.2,,4108,"SIGNOFF PASS, 29 checks pass; state macros on the M5 straps (VDD 1.058%), free tree's top net on the wide rule, patch slew 110 ps and hold 7 ps margins, ECO reads the SDC on its wires; against release 1.0 better in setup, hold (SS 22.8, TT 14.6 ps), port skew (21.2 ps), drop and data slew (107.8 ps), worse in the worst clock-tree pin (69.9 ps at SS) and power (85.32 mW); clock wire below M6 65.3 um"
+048,2026-12-27,signoff (one make signoff of c76a63e from an empty build beside the lock),clean clone of c76a63e,13.1,,7.1,0,0,6408.2,,4108,"SIGNOFF PASS, 29 checks pass; state macros on the M5 straps (VDD 1.058%), free tree's top net on the wide rule, patch slew 110 ps and hold 7 ps margins, ECO reads the SDC on its wires; against release 1.0 better in setup, hold (SS 22.8, TT 14.6 ps), port skew (21.2 ps), drop and data slew (107.8 ps), worse in the worst clock-tree pin (69.9 ps at SS), setup at TT and FF (139.2 and 199.6 ps) and power (85.32 mW); clock wire below M6 65.3 um"
 049,2026-12-27,patch (trial: slow clock nets widened in the patch stage),runs/048 stages up to the ECO stage,,,,,1415,,,,"nine clock nets over 55 ps at SS on the wide rule; the incremental route among the kept wires ended with 1,415 violations; stopped; widening moved to the ECO stage (379b68e)"
 050,2026-12-27,eco to final (trial: slow clock nets widened in the ECO stage),runs/048 stages up to the route stage,17.9,,9.1,0,0,6438.9,,,"SIGNOFF FAIL: electrical (31 data pins over 120 ps at SS, worst 604.7 ps) and record (wire 564,378 um); ten clock nets widened; worst clock-tree pin 67.1 ps at SS; clock wire below M6 211.9 um, 180.1 um of it on the widened nets; widening taken out (6c7995b)"
