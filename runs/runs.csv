@@ -52,3 +52,4 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 048,2026-12-27,signoff (one make signoff of c76a63e from an empty build beside the lock),clean clone of c76a63e,13.1,,7.1,0,0,6408.2,,4108,"SIGNOFF PASS, 29 checks pass; state macros on the M5 straps (VDD 1.058%), free tree's top net on the wide rule, patch slew 110 ps and hold 7 ps margins, ECO reads the SDC on its wires; against release 1.0 better in setup, hold (SS 22.8, TT 14.6 ps), port skew (21.2 ps), drop and data slew (107.8 ps), worse in the worst clock-tree pin (69.9 ps at SS), setup at TT and FF (139.2 and 199.6 ps) and power (85.32 mW); clock wire below M6 65.3 um"
 049,2026-12-27,patch (trial: slow clock nets widened in the patch stage),runs/048 stages up to the ECO stage,,,,,1415,,,,"nine clock nets over 55 ps at SS on the wide rule; the incremental route among the kept wires ended with 1,415 violations; stopped; widening moved to the ECO stage (379b68e)"
 050,2026-12-27,eco to final (trial: slow clock nets widened in the ECO stage),runs/048 stages up to the route stage,17.9,,9.1,0,0,6438.9,,,"SIGNOFF FAIL: electrical (31 data pins over 120 ps at SS, worst 604.7 ps) and record (wire 564,378 um); ten clock nets widened; worst clock-tree pin 67.1 ps at SS; clock wire below M6 211.9 um, 180.1 um of it on the widened nets; widening taken out (6c7995b)"
+051,2026-12-27,cts and route (trial: clock nets over 42.5 ps on the clock-stage estimate widened at the end of the clock stage),runs/048 placement database,-45.7,-156.3,-54.7,,,,,,"21 nets on the wide rule; first global route +15.70 / +4.40 ps, after the repairs -45.69 / -54.68 ps (runs/048: -7.45 / -14.56): the widening after the balance moved the clock arrivals apart; stopped at the global route, not taken into the flow"

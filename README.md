@@ -59,7 +59,7 @@ Open at release, and standing in `signoff/pending` with its figure and cause: 11
 | RTL, bench, reference model, coverage, mutants | RTL frozen at db66234 for release 1.0 and changed once since, with its reason, at d513b57 (the row buffer's `read_bank` copied for each slice of the read multiplexer); the bench and model stand in the lock as release 1.0 has them, and `lock` passes (runs/046); pass in CI and in the full sign-off runs |
 | constraints for func and shift, grade set-up | written; `sdc`, `constrained` and `exceptions` pass |
 | floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; in main's flow the bucket state macros stand where four VDD straps lie wholly on their M4 rails, which took the VDD drop from 1.21% (runs/046) to 1.06% (runs/048); `placement`, `macros`, `grid` and `ir` pass |
-| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034), on the rule `clock_trunk_wide` with 104 nm spacing (runs/037), which the clk_core tree's top net shares; `clocks` passes (port skew 32.2 ps, runs/042) and every clock-tree pin is within 70 ps at SS and FF (worst 57.9 ps, runs/042). Main's flow (candidate runs/046) also splits wide leaves among copies of their leaf buffer, puts each gate's feed and delay buffers in one line clear of the supply strap pairs and moves other tree cells off the pairs (runs/045), and mirrors cells in a child process so that the stage repeats (runs/044); its worst clock-tree pin is 60.5 ps at SS. Main's flow (runs/048) also puts the free registers' top net on the wide rule (40.7 ps at its far load), and its worst clock-tree pins, 69.9 ps and 67.5 ps at SS, are on the tree builder's top-level nets of 140 to 150 um, which the clock stage's placement estimate reads low. Widening such nets after routing was tried in the patch stage (1,415 router violations left, runs/049) and in the ECO stage (their wire left the clock layers, 211.9 um below M6, runs/050) and is not in the flow; open |
+| clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers 45 ps early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034), on the rule `clock_trunk_wide` with 104 nm spacing (runs/037), which the clk_core tree's top net shares; `clocks` passes (port skew 32.2 ps, runs/042) and every clock-tree pin is within 70 ps at SS and FF (worst 57.9 ps, runs/042). Main's flow (candidate runs/046) also splits wide leaves among copies of their leaf buffer, puts each gate's feed and delay buffers in one line clear of the supply strap pairs and moves other tree cells off the pairs (runs/045), and mirrors cells in a child process so that the stage repeats (runs/044); its worst clock-tree pin is 60.5 ps at SS. Main's flow (runs/048) also puts the free registers' top net on the wide rule (40.7 ps at its far load), and its worst clock-tree pins, 69.9 ps and 67.5 ps at SS, are on the tree builder's top-level nets of 140 to 150 um, which the clock stage's placement estimate reads low. Widening such nets after routing was tried in the patch stage (1,415 router violations left, runs/049) and in the ECO stage (their wire left the clock layers, 211.9 um below M6, runs/050), and at the end of the clock stage it moved the clock arrivals apart (hold -54.7 ps on the route stage's global route, runs/051); none is in the flow; open |
 | routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 7 iterations in 40 min (runs/042), every trunk run on M7; `routing`, `drc` and `lvs` pass (runs/042). Open: 119.7 um of clock wire below M6, in pieces near clock buffers' pins and under the M7 straps (runs/042), after three attempts; a fourth trial (guides off the supply straps, counted nets routed again) reached 56.8 um with setup at -2.9 ps (runs/043); main's flow takes that change, guides the nets that feed clock gates too and keeps the route stage's clock wires through the ECO stage, and its candidate has 33.3 um in 22 short pieces beside pins (runs/046) |
 | ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the route-stage wires of the nets on the trunk rule; the router reads those kept wires at the layer's default width, which the rule's 104 nm spacing allows for (runs/037, runs/038); the patch stage runs three rounds, swaps a hold buffer on a slow net for the plain buffer of its width in place (runs/040) and puts a BUFx6f beside another driver that repair_design leaves slow; `electrical` passes with no pin over 120 ps (runs/041, runs/042). Legalizing new buffers with their kept neighbours free cost 53 ps of setup and was reverted (runs/040). In main's flow the patch stage reads the SDC again on the extracted wires, since read before them it picked another reference register for the port budgets than the sign-off and missed a hold path by 0.3 fs (runs/046); the ECO stage does the same since c76a63e, and the patch stage mends weak drivers from 110 ps on and repairs hold to 7 ps (runs/048: worst data transition 107.8 ps, hold +7.1 ps at FF) |
 | final database, GDS, DEF, netlist, views | built by `make final` and `make views` from runs/042's final database and read back by `make check-views`: the LEF's 2,323 pins by name, edge and layer, both SDCs in a fresh session without a warning and naming every port, the SS model within 1.0 ps of the flat block at SS with the grade set-up at 12 ports; the release's hand-off (runs/042) |
