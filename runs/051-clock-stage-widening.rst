@@ -31,7 +31,7 @@ entries clock.
 After the repairs the clock arrivals had moved apart. The worst hold paths run from the row input registers to
 the key registers in the ingress: launch clock 193.5 ps and capture clock 333.0 ps at FF, against 190.5 and
 284.4 ps in runs/048. The worst setup path launches from ``u_ingress._410_`` at 411.1 ps into the row buffer's
-``we_in``, clocked at 195.9 ps. The clock stage balances its groups by delay buffers on its estimate, which does not
-see the wide rule's width, and widening after the balance moved the widened subtrees' arrivals; this was not
-traced further. The trial was not taken into the flow. A next trial would widen before the balance and would
-need an estimate that reads the rule's width.
+``we_in``, clocked at 195.9 ps. The widening came after the clock stage's balance by delay buffers, so the balance did
+not allow for it; whether the placement and global-route estimates read the rule's width was not checked, and
+the move was not traced further. The trial was not taken into the flow. A next trial would widen before the
+balance, with an estimate that is known to read the rule's width.
