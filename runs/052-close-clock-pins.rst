@@ -55,31 +55,47 @@ Results
      - 44.7 um, 3 pieces, all M5: 35.7 um of ``clknet_0_clk_core``, 7.9 and 1.1 um
      - +22.70 ps, +14.84 ps, 55.5 ps
 
-No M3 or M4 piece is left with the change. The three M5 pieces are runs along a column where the M7 tracks
-are taken: ``clknet_0_clk_core`` (on the trunk rule) runs 35.7 um under the VSS strap at x 24.5 um, at the
-east edge of its M7 guide, whose columns x 22.2 to 24.5 um hold 21 M7 pieces of other clock nets, most of
-them of the gated trees of ``u_tree_flops`` and ``u_ingress``; east of the strap pair (x 25.8 to 29 um) the
-same rows hold four. The 7.9 um piece of ``clknet_0_u_egress.count_lane[2].lane_clock`` continues its driver's stack on M5 in place of
+No M3 or M4 piece is left with the change. The three M5 pieces are runs along a column where the M7 tracks are
+taken: ``clknet_0_clk_core`` (on the trunk rule) runs 35.7 um under the VSS strap at x 24.5 um, at the east edge
+of its M7 guide, whose columns x 22.2 to 24.5 um hold 21 M7 pieces of other clock nets, most of them of the gated
+trees of ``u_tree_flops`` and ``u_ingress``; east of the strap pair (x 25.8 to 29 um) the same rows hold four.
+The 7.9 um piece of ``clknet_0_u_egress.count_lane[2].lane_clock`` continues its driver's stack on M5 in place of
 M7 in the guide. In the trial after the hold repair the long piece was of the same kind, on
-``clknet_1_0_0_u_tree_flops.splitter_node[22].load_clock`` at x 11.6 um, where 40 M7 pieces of other clock
-nets lie in the columns from x 10.5 to 13.7 um along its run.
+``clknet_1_0_0_u_tree_flops.splitter_node[22].load_clock`` at x 11.6 um, where 40 M7 pieces of other clock nets
+lie in the columns from x 10.5 to 13.7 um along its run.
 
-Wider M7 guides, not taken
---------------------------
+Wider M7 guides
+---------------
 
-Three guide changes were tried on the change's clock stage:
+Four guide changes were tried on the change's clock stage:
 
 - every M7 guide four columns wider on each side, in place of two;
 - two more columns on a side for each column that a strap takes within the two (the guide of
   ``clknet_0_clk_core`` did not change, since the column beyond was a strap's too; 44.7 um as above);
 - each side widened until it holds two columns that a strap leaves free, at most six, and, in a second run, two
-  columns only where the guide would be as wide as it is long.
+  columns only where the guide would be as wide as it is long;
+- the same walk, with the M6 guides reaching six columns beyond each end in place of two.
 
 The first and the third stopped the detailed router with DRT-0229 (``genGuides_split split_indices is empty
-on M7``); the cause inside the router was not traced. None is in the flow.
+on M7``). The router splits a guide's tracks where guides of the net on the layers above and below, or its
+pins, cross them, and stops on a track that none crosses: the outer columns of a wider M7 guide lay beyond
+the M6 guides at its ends, which reached two columns. The fourth routed with 0 violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - guides
+     - counted below M6
+   * - two columns on each side (the flow's)
+     - 44.7 um, 3 pieces
+   * - two free columns on each side, M6 guides six beyond each end (taken into the flow)
+     - 9.2 um, 2 pieces: 7.8 um of M3 from a pin of ``clknet_2_0_0_u_egress.skid0_clock``, 1.4 um of M5 on
+       ``clknet_1_0_0_u_tree_flops.splitter_node[20].load_clock``
+
+The run of ``clknet_0_clk_core`` lies on M7 beyond the strap pair.
 
 Not run here
 ------------
 
-The full route with the signal nets, the route stage's timing and the sign-off of the change: those are the
-clean run that follows it.
+The full route with the signal nets, the route stage's timing and the sign-off of the two changes: those are
+the clean runs that follow them (runs/053 for the clock-stage change alone, runs/054 for both).
