@@ -88,11 +88,18 @@ the M6 guides at its ends, which reached two columns. The fourth routed with 0 v
      - counted below M6
    * - two columns on each side (the flow's)
      - 44.7 um, 3 pieces
-   * - two free columns on each side, M6 guides six beyond each end (taken into the flow)
+   * - two free columns on each side, M6 guides six beyond each end (taken into the flow, and out again after
+       runs/054)
      - 9.2 um, 2 pieces: 7.8 um of M3 from a pin of ``clknet_2_0_0_u_egress.skid0_clock``, 1.4 um of M5 on
        ``clknet_1_0_0_u_tree_flops.splitter_node[20].load_clock``
 
 The run of ``clknet_0_clk_core`` lies on M7 beyond the strap pair.
+
+After the trials
+----------------
+
+After runs/054, whose clean run of these changes failed sign-off, main's flow went back to c76a63e's; the
+changes stand in runs/054-clock-wire-changes.patch.
 
 Not run here
 ------------

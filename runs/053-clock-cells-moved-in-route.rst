@@ -67,5 +67,11 @@ clock nets on the guides of a route without those passes, and its worst hold pat
 Change (9fda0a9)
 ----------------
 
-The route stage locks the driver of every clock net around both of its legalizations. Not yet judged: the clean
-run of 9fda0a9 is the next record.
+The route stage locks the driver of every clock net around both of its legalizations. Its clean run is
+runs/054: routed, before the ECO stage's repairs, setup read +0.88 ps and hold -8.22 ps, and the last global
+route's estimate still read -72.2 ps of hold at FF, on the key gate's registers behind
+``clknet_1_0__leaf_clk_core``; whether that estimate reads the route with the overflow passes rather than the
+kept guides was not checked.
+
+After runs/054, whose clean run of this change and those of runs/052 failed sign-off, main's flow went back to
+c76a63e's; the changes stand in runs/054-clock-wire-changes.patch.
