@@ -6,7 +6,7 @@ The range partitioner is one block of a sort offload accelerator. It takes one 6
 
 The flow on main (commit c76a63e's flow files) builds runs/048, one clean `make signoff` from an empty build folder beside the lock: SIGNOFF PASS with 29 checks passing, the `lock` check among them. Against release 1.0 it is better in setup (+13.1 against +11.7 ps at SS with aging), in hold at every corner (+7.1 ps at FF, +22.8 at SS, +14.6 at TT), in port skew (21.2 and 3.5 ps), in the static drop (1.058% VDD, 1.025% VSS) and in the worst data transition (107.8 ps), and its clock wire below M6 is 65.3 um against 119.7 um. It is worse in three figures: the worst clock-tree pin, 69.9 ps at SS and 60.7 ps at FF against 57.9 and 49.1 ps (within the 70 ps limit, by 0.1 ps at SS), setup at TT and FF, +139.2 and +199.6 ps against +149.9 and +207.3 ps (at SS, the corner that binds, it is better), and the workload's power, 85.32 against 85.26 mW. A release 1.1 is made only if it is no worse than release 1.0 in every figure, so release 1.0 stands, and the hand-off views, the `--record` and `--release` runs and the integration figures were not made for runs/048. The earlier candidate, runs/046 (bf85765's flow), has the lowest clock wire below M6 so far, 33.3 um, and is worse than release 1.0 in five figures and, which its record did not list, in setup at TT and FF (+127.0 and +190.7 ps); one clean `make signoff` of its flow gives the same layout again (runs/047).
 
-The lowest clock wire below M6 so far, 9.3 um, comes from runs/054, one clean `make signoff` of 9fda0a9, whose flow takes apart clock pins of one net that lie 1 to 4.5 um apart, widens the M7 clock guides past the supply straps and holds the clock trees' cells in the route stage's legalizations (runs/052, runs/053). It fails sign-off: the clk_core port skew is 57.6 ps against 50 ps, and one data pin reads 123.5 ps against 120 ps, and its setup at SS is +9.1 ps. Main's flow went back to c76a63e's, and the three changes stand in `runs/054-clock-wire-changes.patch`.
+The lowest clock wire below M6 so far, 9.3 um, comes from runs/054, one clean `make signoff` of 9fda0a9, whose flow takes apart clock pins of one net that lie 1 to 4.5 um apart, widens the M7 clock guides past the supply straps and holds the clock trees' cells in the route stage's legalizations (runs/052, runs/053). It fails sign-off: the clk_core port skew is 57.6 ps against 50 ps, and one data pin reads 123.5 ps against 120 ps, and its setup at SS is +9.1 ps. Main's flow went back to c76a63e's, and the three changes stand in `runs/054-clock-wire-changes.patch`. A trial of that flow with the row input registers 30 ps early in place of 45 ps passed the port skew (47.8 ps) but missed setup at SS by 1.4 ps on the same port budget, left 10 data pins over 120 ps at FF, and its clock wire below M6 rose to 49.4 um, all on `clknet_0_clk_core_regs`, which the ECO stage's round of routing the counted nets again laid on M2 (runs/055).
 
 Release 1.0's setup is +11.7 ps at SS with OCV and aging, and its hold is +4.5 ps at FF and +6.1 ps at SS. No data or clock pin exceeds 120 ps (worst 107.9 ps at SS). Port skew is 32.2 ps on clk_core and 5.1 ps on clk_noc, the static drop is 1.10%, and the workload draws 85.3 mW. Every own check passes but one: 119.7 um of the clock wire above the leaves lies below M6. The clock-tree pin slew passes (57.9 ps at SS against 70), as do the SLVT share (0%), the four-state simulations of RTL and netlist and the scan shift through the 12 chains.
 
