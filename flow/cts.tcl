@@ -733,6 +733,200 @@ estimate_parasitics -placement
 puts "clock drivers resized after the moves: [size_clock_drivers $clock_sizes $sizing_target]"
 estimate_parasitics -placement
 
+# clock cells of one net not 1 to 4.5 um apart
+# Between two pins of a net above the leaves that lie 1 to 4 um apart, the detailed router lays a run on M2 to
+# M5, off the guides, in place of the stacks up to M6 and back. With the clock nets routed alone on runs/048's
+# clock stage, 32 of the 35 nets with wire below M6 had two pins of different cells within 4 um (66.4 um in 37
+# pieces); a pair within 1 um, or in one row within 1.8 um, is joined by a piece that the clock-layer check
+# allows, and pairs further apart took the stacks (runs/052). Of any other pair, the load moves 5.5 um away from
+# its partner, to a place clear of the strap pairs and of every other pin of its nets, and is legalized with
+# every other cell held; it goes back if the legalizer puts it more than 3 um from that place. This comes before
+# the repairs, so that they see the moved cells, and the hold repair's legalization and the mirroring keep the
+# clock cells where this leaves them.
+proc clock_stack_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port {clk_core clk_noc} {
+        foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
+            set above_leaves 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                    set above_leaves 0
+                }
+            }
+            if {$above_leaves} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# 1 where two pin centres x0 y0 and x1 y1 of one net stand in the distance that the router joins below M6
+proc close_pins {x0 y0 x1 y1} {
+    global dbu row_height
+    set dx [expr {abs($x0 - $x1)}]
+    set dy [expr {abs($y0 - $y1)}]
+    set distance [expr {$dx + $dy}]
+    if {$distance <= $dbu || $distance >= 4.5 * $dbu} {
+        return 0
+    }
+    if {$dy < $row_height / 2 && $dx <= 1.8 * $dbu} {
+        return 0
+    }
+    return 1
+}
+# the close pairs of a cell's pins on the given nets, with the cell shifted by dx dy
+proc cell_close_pairs {inst nets dx dy} {
+    set pairs 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                continue
+            }
+            lassign [pin_centre $iterm] x0 y0
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} {
+                    continue
+                }
+                lassign [pin_centre $other] x1 y1
+                incr pairs [close_pins [expr {$x0 + $dx}] [expr {$y0 + $dy}] $x1 $y1]
+            }
+        }
+    }
+    return $pairs
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+            [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+    }
+}
+proc free_place {inst dx dy} {
+    global core_area macro_boxes dbu strap_pairs strap_margin
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] + $dx}]
+    set y0 [expr {[$box yMin] + $dy}]
+    set x1 [expr {[$box xMax] + $dx}]
+    set y1 [expr {[$box yMax] + $dy}]
+    if {$x0 < [$core_area xMin] + $dbu || $x1 > [$core_area xMax] - $dbu || $y0 < [$core_area yMin] + $dbu
+        || $y1 > [$core_area yMax] - $dbu} {
+        return 0
+    }
+    foreach macro $macro_boxes {
+        lassign $macro mx0 my0 mx1 my1
+        if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
+            return 0
+        }
+    }
+    if {[strap_shift $x0 $x1 [dict get $strap_pairs M7] $strap_margin] != 0
+        || [strap_shift $y0 $y1 [dict get $strap_pairs M6] $strap_margin] != 0} {
+        return 0
+    }
+    return 1
+}
+proc separate_close_clock_pins {rounds} {
+    global dbu row_height
+    set block [ord::get_db_block]
+    set away [expr {round(5.5 * $dbu)}]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set stack_nets [clock_stack_nets]
+        set cell_nets [dict create]
+        foreach net $stack_nets {
+            foreach iterm [$net getITerms] {
+                dict lappend cell_nets [$iterm getInst] $net
+            }
+        }
+        # the close pairs, and of each the cell to move: the load, or the other load of two
+        set pairs 0
+        set movers [dict create]
+        foreach net $stack_nets {
+            set iterms [$net getITerms]
+            foreach first $iterms {
+                foreach second $iterms {
+                    if {[$first getInst] eq [$second getInst] || [string compare [pin_name $first] [pin_name $second]] >= 0} {
+                        continue
+                    }
+                    if {![close_pins {*}[pin_centre $first] {*}[pin_centre $second]]} {
+                        continue
+                    }
+                    incr pairs
+                    set mover [expr {[$first isOutputSignal] ? $second : $first}]
+                    set partner [expr {$mover eq $first ? $second : $first}]
+                    if {[string match clk_noc_* [[$mover getInst] getName]] || [[$mover getInst] getPlacementStatus] ne "PLACED"} {
+                        lassign [list $partner $mover] mover partner
+                    }
+                    if {[string match clk_noc_* [[$mover getInst] getName]] || [[$mover getInst] getPlacementStatus] ne "PLACED"} {
+                        continue
+                    }
+                    if {![dict exists $movers [$mover getInst]]} {
+                        dict set movers [$mover getInst] [list {*}[pin_centre $mover] {*}[pin_centre $partner]]
+                    }
+                }
+            }
+        }
+        puts "clock pins of one net 1 to 4.5 um apart, round $round: $pairs pairs, [dict size $movers] cells to move"
+        if {![dict size $movers] || $round == $rounds} {
+            break
+        }
+        set targets [dict create]
+        dict for {inst centres} $movers {
+            lassign $centres x0 y0 x1 y1
+            set vx [expr {$x0 - $x1}]
+            set vy [expr {$y0 - $y1}]
+            set length [expr {max(1.0, hypot($vx, $vy))}]
+            set candidates [list [list [expr {round($vx * $away / $length)}] [expr {round($vy * $away / $length)}]]]
+            foreach {cx cy} [list $away 0 [expr {-$away}] 0 0 $away 0 [expr {-$away}] $away $away [expr {-$away}] $away \
+                $away [expr {-$away}] [expr {-$away}] [expr {-$away}]] {
+                lappend candidates [list $cx $cy]
+            }
+            foreach candidate $candidates {
+                lassign $candidate dx dy
+                set dy [expr {$row_height * round($dy / double($row_height))}]
+                if {[free_place $inst $dx $dy] && ![cell_close_pairs $inst [dict get $cell_nets $inst] $dx $dy]} {
+                    lassign [$inst getLocation] x y
+                    dict set targets $inst [list $x $y [expr {$x + $dx}] [expr {$y + $dy}]]
+                    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+                    break
+                }
+            }
+        }
+        set held {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $targets $inst]} {
+                lappend held $inst
+            }
+        }
+        legalize_around $held
+        set returned {}
+        dict for {inst target} $targets {
+            lassign $target x y target_x target_y
+            lassign [$inst getLocation] new_x new_y
+            if {abs($new_x - $target_x) + abs($new_y - $target_y) > 3 * $dbu} {
+                $inst setLocation $x $y
+                lappend returned $inst
+            }
+        }
+        if {[llength $returned]} {
+            set held {}
+            foreach inst [$block getInsts] {
+                if {[lsearch -exact $returned $inst] < 0} {
+                    lappend held $inst
+                }
+            }
+            legalize_around $held
+        }
+        puts "clock cells moved from close pins: [expr {[dict size $targets] - [llength $returned]}], moved back: [llength $returned]"
+    }
+}
+separate_close_clock_pins 3
+estimate_parasitics -placement
+
 # Electrical repair sees the test inputs free, so that scan_mode, held by case analysis, also gets its buffers
 # to the clock gates.
 set test_inputs [get_ports {scan_en scan_mode}]
@@ -751,11 +945,29 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+# The clock cells keep the places and sides that the separation above gave them.
+set clock_cells [dict create]
+foreach net [clock_stack_nets] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set clock_cells $inst [$inst getOrient]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 mirror_in_child $stage_dir
+dict for {inst orient} $clock_cells {
+    $inst setPlacementStatus PLACED
+    if {[$inst getOrient] ne $orient} {
+        $inst setLocationOrient $orient
+    }
+}
 check_placement -verbose
+
 
 # The trunk's runs are about 100 um on M7, which the crossing bus uses as well: routed at the default width
 # between bus bits they took 14 to 21 fF of coupling, and the turn buffers' inputs saw 95.7 ps at SS (runs/026).

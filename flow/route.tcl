@@ -3,6 +3,31 @@ set stage_dir $build_dir/route
 file mkdir $stage_dir
 set_thread_count $thread_count
 open_repair_session $build_dir/cts/$design.odb
+
+# The clock trees' cells keep their places while the repairs' buffers are legalized. Legalized with the rest,
+# the ingress input gate's delay line at the west edge moved 10.8 to 13.0 um, its cells apart, and the row input
+# registers' clock came 83 ps later at SS (hold -58.6 ps at the global route and 513 hold misses after
+# routing, runs/053); in runs/048 delay cells moved up to 11.8 um.
+proc legalize_keeping_clock_cells {} {
+    set locked {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+            [$driver getInst] setPlacementStatus LOCKED
+            lappend locked [$driver getInst]
+        }
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "route: [llength $locked] clock tree cells held in the legalization"
+}
 pin_access
 global_route -congestion_report_file $stage_dir/congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
 estimate_parasitics -global_routing
@@ -20,9 +45,7 @@ set test_inputs [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_inputs
 repair_design -slew_margin 25
 set_case_analysis 0 $test_inputs
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
+legalize_keeping_clock_cells
 
 # Each repair is routed by a new global route of the whole block. The incremental global route gives the nets
 # that it routes again the signal layers, and took clock nets above the leaves to M5 (clknet_1_1_0_clk_noc: its
@@ -30,9 +53,7 @@ set_placement_padding -global -left 0 -right 0
 global_route -congestion_report_file $stage_dir/congestion_repair_design.rpt -congestion_iterations 20 -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
+legalize_keeping_clock_cells
 global_route_with_clock_layers $stage_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max >> $stage_dir/global_route.rpt

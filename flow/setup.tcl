@@ -469,9 +469,14 @@ proc global_route_with_clock_layers {congestion_report} {
     # left out. The global router puts a run in a cell under a supply pair as readily as in any other, and the
     # detailed router then laid the run a layer pair lower, under the strap: vertical runs on M5 or M3 under the
     # M7 pairs (1.31 um), also with M7 guides two cells wider on each side (runs/031), and horizontal runs on M4
-    # under the M6 pairs (0.67 um). An M7 guide spans two cells on each side and one beyond each end, an M6 guide
-    # one cell on each side and two beyond each end, so that every run and every turn between the two layers has
-    # cells with free tracks. An M6 cell that holds one of the net's pin stacks stays, since the stack must reach
+    # under the M6 pairs (0.67 um). An M7 guide spans two cells that the straps leave free on each side (at most
+    # six cells) and one beyond each end, an M6 guide one cell on each side and six beyond each end, so that every
+    # run and every turn between the two layers has cells with free tracks. Two cells on each side, counted with
+    # the strap cells, left the trunk rule's clknet_0_clk_core 2.3 um of M7 columns beside a strap pair, full of
+    # the gated trees' runs, and the router ran it 35.7 um on M5 under the strap; with two free cells it reached
+    # the columns beyond the pair (clock nets routed alone, runs/052). The M6 guides reach as far along as the M7
+    # guides reach across: the detailed router stops (DRT-0229) on an M7 guide column that no guide of its net on
+    # M6 crosses. An M6 cell that holds one of the net's pin stacks stays, since the stack must reach
     # M6 there, and where it lies under an M6 strap, the stack's M5 cell grows by a cell up and down to reach the
     # rows beside it.
     set straps [dict create M6 {} M7 {}]
@@ -533,15 +538,17 @@ proc global_route_with_clock_layers {congestion_report} {
             if {[$layer getRoutingLevel] >= $lowest_clock_level} {
                 set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
                 if {$vertical} {
-                    set across_lo [expr {$x0 - 2 * $cell}]
-                    set across_hi [expr {$x1 + 2 * $cell}]
                     set along_lo [expr {max([$die yMin], $y0 - $cell)}]
                     set along_hi [expr {min([$die yMax], $y1 + $cell)}]
+                    set across_lo [strap_free_reach [$layer getName] $x0 [expr {-$cell}] [$die xMin] $along_lo $along_hi \
+                        $half_width $spacing $straps $tracks $needed]
+                    set across_hi [strap_free_reach [$layer getName] $x1 $cell [$die xMax] $along_lo $along_hi \
+                        $half_width $spacing $straps $tracks $needed]
                 } else {
                     set across_lo [expr {$y0 - $cell}]
                     set across_hi [expr {$y1 + $cell}]
-                    set along_lo [expr {max([$die xMin], $x0 - 2 * $cell)}]
-                    set along_hi [expr {min([$die xMax], $x1 + 2 * $cell)}]
+                    set along_lo [expr {max([$die xMin], $x0 - 6 * $cell)}]
+                    set along_hi [expr {min([$die xMax], $x1 + 6 * $cell)}]
                 }
                 set die_lo [expr {$vertical ? [$die xMin] : [$die yMin]}]
                 set die_hi [expr {$vertical ? [$die xMax] : [$die yMax]}]
@@ -591,6 +598,25 @@ proc global_route_with_clock_layers {congestion_report} {
         }
     }
     puts "global route: [llength $tree_nets] clock nets above the leaves keep the guides of the route without overflow passes; $widened of their guides on M6 and M7 widened, $left_out cells under supply straps left out"
+}
+
+# The edge of an M7 guide moved from edge by step, one column of global-routing cells at a time, until two
+# columns that the straps leave free are passed, at most six columns and not past limit, the die's edge.
+# OpenROAD only.
+proc strap_free_reach {layer_name edge step limit along_lo along_hi half_width spacing straps tracks needed} {
+    set free_cells 0
+    for {set walked 0} {$walked < 6 && $free_cells < 2} {incr walked} {
+        set next [expr {$edge + $step}]
+        if {($step < 0 && $next < $limit) || ($step > 0 && $next > $limit)} {
+            break
+        }
+        if {[free_strap_tracks $layer_name [expr {min($edge, $next)}] [expr {max($edge, $next)}] $along_lo $along_hi \
+                $half_width $spacing $straps $tracks] >= $needed} {
+            incr free_cells
+        }
+        set edge $next
+    }
+    return $edge
 }
 
 # Tracks of an M7 column or an M6 row of global-routing cells, from lo to hi across the layer, that keep the
