@@ -1005,15 +1005,11 @@ if {$core_tree_root eq "NULL"} {
     error "the clk_core tree has no root buffer clkbuf_0_clk_core"
 }
 set trunk_nets [list [[$core_tree_root findITerm Y] getNet]]
-# The top net of the free registers' tree (clkbuf_0_clk_core_regs, BUFx24) feeds the delay lines ahead of the
-# copied leaves, eight loads from x 22 to 113 um, and its far load read the worst clock pin slew of the block
-# after routing, 60.5 ps at SS at 45 um from the driver (runs/046), where no larger driver is left. It takes
-# the same rule.
-set regs_tree_root [$block findInst clkbuf_0_clk_core_regs]
-if {$regs_tree_root eq "NULL"} {
-    error "the free registers' tree has no root buffer clkbuf_0_clk_core_regs"
-}
-lappend trunk_nets [[$regs_tree_root findITerm Y] getNet]
+# The top net of the free registers' tree (clkbuf_0_clk_core_regs, BUFx24, eight delay lines from x 22 to
+# 113 um) stays at the default width. On the trunk rule (runs/048 to runs/055) the router stepped to its delay
+# buffers' pins on M4 and M5, beside the rule's wide M6, 8.3 of runs/054's 9.3 um of clock wire below M6, and
+# routed again among the routed block it lay on M2 (49.4 um, runs/055). At the default width its worst pin read
+# 60.5 ps at SS (runs/046), inside the 70 ps of the specification.
 foreach net_name {clk_noc_trunk clk_noc_north_run clk_noc_south_run clk_noc_north_feed_out clk_noc_south_feed_out} {
     lappend trunk_nets [$block findNet $net_name]
 }

@@ -366,10 +366,19 @@ proc clock_nets_below_clock_layers {} {
 # up to clear a violation nearby is routed again without that charge, and between two pins a few microns apart a
 # run on M3 or M4 then costs less than the vias up to M6 and back (2.2 um of M4 between two clock delay buffers
 # under their M6 guide). Such nets are taken off and routed again on their guides, for up to the given number of
-# rounds. OpenROAD only.
+# rounds. A net on the trunk rule keeps its wires: routed again among the routed block, the free registers' tree
+# top net, then on the rule, lay on M2 (49.4 um, runs/055). OpenROAD only.
 proc reroute_low_clock_nets {stage_dir rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
-        set found [clock_nets_below_clock_layers]
+        set found {}
+        foreach item [clock_nets_below_clock_layers] {
+            if {[[lindex $item 0] getNonDefaultRule] eq "NULL"} {
+                lappend found $item
+            } else {
+                puts [format "clock wire below M6: %.1f um on %s, on the trunk rule, kept" [lindex $item 1] \
+                    [[lindex $item 0] getName]]
+            }
+        }
         if {![llength $found]} {
             break
         }
