@@ -163,9 +163,12 @@ proc repair_routed_slew {} {
 # wire estimate, which held 35 um of buffered_row[36] behind an AO21x2 within the limit where the extraction read
 # 120.5 ps at the driver and 137.7 ps at its one load; three patch rounds left that net as it was (runs/030).
 # Each such net whose driver is a cell weaker than BUFx6f gets a BUFx6f beside the driver, which then drives
-# all the net's loads. A pin on a net that this cannot mend is listed. Given a slew limit in ps, pins are judged
-# against it in place of the grade set-up's 120 ps, which is set again after. Returns the number of buffers.
-# OpenROAD only.
+# all the net's loads. A net that a stronger cell drives gets a BUFx12f halfway from the driver to the middle of
+# its loads over the limit, which then drives those loads: three patch rounds left a BUFx6f's one load at
+# 123.5 ps at SS (wire25685/A, runs/054) and a BUFx16f's 23 loads, 14 um away, up to 127.5 ps at FF on a wire of
+# 3.3 kOhm (net27060, runs/055). A pin on a net that neither mends is listed. Given a slew limit in ps, pins are
+# judged against it in place of the grade set-up's 120 ps, which is set again after. Returns the number of
+# buffers. OpenROAD only.
 proc buffer_slow_drivers {{slew_limit ""}} {
     set block [ord::get_db_block]
     if {$slew_limit ne ""} {
@@ -179,6 +182,7 @@ proc buffer_slow_drivers {{slew_limit ""}} {
         set_max_transition 120 [current_design]
     }
     set nets {}
+    set slow_pins [dict create]
     foreach line [split $report "\n"] {
         if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match pin_name]} {
             continue
@@ -189,8 +193,14 @@ proc buffer_slow_drivers {{slew_limit ""}} {
             continue
         }
         set net [$iterm getNet]
-        if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[lsearch -exact $nets $net] < 0} {
             lappend nets $net
+        }
+        if {[$iterm isInputSignal]} {
+            dict lappend slow_pins [$net getName] $iterm
         }
     }
     set strong {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -202,7 +212,7 @@ proc buffer_slow_drivers {{slew_limit ""}} {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } elseif {[$iterm isInputSignal]} {
-                lappend loads "[[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]"
+                lappend loads [iterm_pin_name $iterm]
             }
         }
         if {$driver eq "" || [[$driver getInst] isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
@@ -210,20 +220,43 @@ proc buffer_slow_drivers {{slew_limit ""}} {
             continue
         }
         set master [[[$driver getInst] getMaster] getName]
-        if {[lsearch -exact $strong [lindex [split $master _] 0]] >= 0} {
-            puts "slow driver: [$net getName] is not mended ($master drives it)"
-            continue
-        }
         set kept [$net isDoNotTouch]
         $net setDoNotTouch 0
         lassign [[$driver getInst] getLocation] x y
-        insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name slow_driver \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        if {[lsearch -exact $strong [lindex [split $master _] 0]] < 0} {
+            insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name slow_driver \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            puts "slow driver: BUFx6f beside [[$driver getInst] getName] ($master) for [llength $loads] loads of [$net getName]"
+        } elseif {[dict exists $slow_pins [$net getName]]} {
+            set far [dict get $slow_pins [$net getName]]
+            set far_x 0.0
+            set far_y 0.0
+            foreach iterm $far {
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set far_x [expr {$far_x + $pin_x}]
+                set far_y [expr {$far_y + $pin_y}]
+            }
+            set mid_x [expr {($x + $far_x / [llength $far]) / 2}]
+            set mid_y [expr {($y + $far_y / [llength $far]) / 2}]
+            insert_buffer -load_pins [get_pins [lmap iterm $far {iterm_pin_name $iterm}]] -buffer_cell BUFx12f_ASAP7_75t_L \
+                -buffer_name slow_driver -location [list [ord::dbu_to_microns [expr {round($mid_x)}]] \
+                [ord::dbu_to_microns [expr {round($mid_y)}]]]
+            puts "slow driver: BUFx12f halfway from [[$driver getInst] getName] ($master) for [llength $far] of\
+                [llength $loads] loads of [$net getName]"
+        } else {
+            $net setDoNotTouch $kept
+            puts "slow driver: [$net getName] is not mended ($master drives it, no load over the limit)"
+            continue
+        }
         $net setDoNotTouch $kept
-        puts "slow driver: BUFx6f beside [[$driver getInst] getName] ($master) for [llength $loads] loads of [$net getName]"
         incr inserted
     }
     return $inserted
+}
+
+# A pin's name for get_pins, with a bus bit's brackets escaped. OpenROAD only.
+proc iterm_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]"
 }
 
 # New and resized cells of a repair on a routed block are legalized around the cells that it left alone, which
