@@ -61,10 +61,12 @@ foreach item $leaf_splits {
 # reached 196 ps at SS (runs/026), and in the first ECO of the new power grid two were over the limit
 # (152 ps and 143 ps, runs/020).
 repair_routed_slew
-repair_timing -setup -setup_margin 0 -repair_tns 100
-# hold buffers as in the clock stage
+# Setup is repaired to 15 ps: the route of the whole block that follows moves the paths by several ps (runs/054,
+# runs/055), and the patch stage repairs what is left to 14 ps on its own extraction.
+repair_timing -setup -setup_margin 15 -repair_tns 100
+# hold buffers as in the clock stage, which may not take setup under 12 ps
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -setup_margin 12 -max_buffer_percent 10
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # The shift mode times each reset port into its synchronizer's first stage as a tester input, while the

@@ -92,10 +92,15 @@ repair_routed_slew
 # Nets are mended from 110 ps on, 10 ps inside the limit: runs/046 signed off with an AO21x2 driving 34 um to
 # its one load at 115.9 ps at SS (buffered_row[120]), against 107.9 ps in release 1.0.
 buffer_slow_drivers 110
+# Setup is repaired to 14 ps at SS on this stage's extraction. The ECO stage repairs on the route stage's wires
+# and then routes the block again, which moved its paths by several ps: runs/054 signed off at +9.1 ps and
+# runs/055 at -1.4 ps at SS, both on the port budget from m_desc_ready, against release 1.0's +11.7 ps.
+repair_timing -setup -setup_margin 14 -repair_tns 100
 # Hold is repaired to 7 ps on this stage's extraction, which reads within 1 ps of sign-off: with 5 ps, runs/046
-# signed off at +5.3 ps at FF and +5.9 ps at SS, under release 1.0's +6.1 ps at SS.
+# signed off at +5.3 ps at FF and +5.9 ps at SS, under release 1.0's +6.1 ps at SS. The hold buffers may not take
+# setup under 12 ps.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 7 -setup_margin 0 -max_buffer_percent 2
+repair_timing -hold -hold_margin 7 -setup_margin 12 -max_buffer_percent 2
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # new and resized cells are legalized around the others, and their nets lose their wires
