@@ -142,9 +142,9 @@ The clocks are asynchronous to each other. In the scan shift mode both run at 10
 
 Registers that share an enable are clocked through ``rp_clock_gate``, an integrated clock gate with a test enable. Each flop splitter has its own gate, opened by a load of that node, and the stage registers of each region are gated by the region's copy of the hold. The synchronized reset is ORed into every gate's enable, so a reset clears the stages even while the hold has closed their gates.
 
-clk_core enters at the middle of the west edge. Its tree above the leaf buffers is routed on M6 and M7 only, and the leaf nets use the lower layers. The 65 clock gates are ICGx4 cells in the layout (the RTL names ICGx1, which the flow upsizes), each fed by a buffer of its own, so that the net above every gate counts as a tree net for the router. The tree builder balances the gates' subtrees only coarsely, so the clock stage then brings the mean arrival of each gate's registers, and of each leaf net of the free tree, to the latest large group's mean by buffers ahead of the gate. The row input registers are brought 45 ps ahead of that target, inside the 50 ps port skew limit, since their inputs may change at the mean clock arrival and any latency past it is paid in hold buffers at the west edge. Scan chains follow the gates (all registers of one gate in a row), so that most shift paths share the clock path down to their gate. The SRAM clock pins are hung on the register tree after the tree is built, at points chosen by the setup room of their input paths, which cuts the hold buffers at about 1,500 SRAM input pins. Each clock pin drives a root buffer (BUFx16f) beside it, so that the port net is a few microns long. The pins stand on M4 (clk_core) and M5 (clk_noc) among the signal pins. On the clock layers, M6 and M7, the global placement of the same netlist ended 19% longer and threw cells across the die in its last iterations (runs/026), so they stay there. The row input registers' gate is fed from the clk_core root itself, so that the balance can delay it to 45 ps ahead of the target rather than leave it wherever the tree puts it. Each buffer of both trees is sized for its loads before the balance, one step at a time until its loads see at most 50 ps in the placement estimate, which gives the routed pins room under the 70 ps limit. The SRAM clock buffers end as BUFx8, against BUFx4 before, whose outputs into the macros' 25 fF clock pins read 85 to 88 ps. The clock stage reports its worst clock pin slew at SS.
+clk_core enters at the middle of the west edge. Its tree above the leaf buffers is routed on M6 and M7 only, and the leaf nets use the lower layers. The 65 clock gates are ICGx4 cells in the layout (the RTL names ICGx1, which the flow upsizes), each fed by a buffer of its own, so that the net above every gate counts as a tree net for the router. The tree builder balances the gates' subtrees only coarsely, so the clock stage then brings the mean arrival of each gate's registers, and of each leaf net of the free tree, to the latest large group's mean by buffers ahead of the gate. The row input registers are brought 30 ps ahead of that target, inside the 50 ps port skew limit, since their inputs may change at the mean clock arrival and any latency past it is paid in hold buffers at the west edge. With 45 ps, and the delay line held in place through the route stage, they stood 57.6 ps ahead of the routed mean (runs/054); with 30 ps, 47.8 ps (runs/055). Scan chains follow the gates (all registers of one gate in a row), so that most shift paths share the clock path down to their gate. The SRAM clock pins are hung on the register tree after the tree is built, at points chosen by the setup room of their input paths, which cuts the hold buffers at about 1,500 SRAM input pins. Each clock pin drives a root buffer (BUFx16f) beside it, so that the port net is a few microns long. The pins stand on M4 (clk_core) and M5 (clk_noc) among the signal pins. On the clock layers, M6 and M7, the global placement of the same netlist ended 19% longer and threw cells across the die in its last iterations (runs/026), so they stay there. The row input registers' gate is fed from the clk_core root itself, so that the balance can delay it to 30 ps ahead of the target rather than leave it wherever the tree puts it. Each buffer of both trees is sized for its loads before the balance, one step at a time until its loads see at most 50 ps in the placement estimate, which gives the routed pins room under the 70 ps limit. The SRAM clock buffers end as BUFx8, against BUFx4 before, whose outputs into the macros' 25 fF clock pins read 85 to 88 ps. The clock stage reports its worst clock pin slew at SS. Three measures keep the clock nets above the leaves off the layers below M6. The detailed router joins two pins of one net that lie 1 to 4 um apart on M2 to M5, off the guides, where that costs less than the stacks up to M6: 32 of the 35 nets with such pieces, routed alone on runs/048's clock stage, had two pins of different cells within 4 um (runs/052). The clock stage therefore moves the load of each such pair 1 to 4.5 um apart 5.5 um away, before the repairs. Where the M7 columns of a run were full of the gated trees' other runs, the router laid it on M5; an M7 guide therefore reaches two strap-free columns on each side, and an M6 guide six columns beyond each end, so that every M7 column of a guide is crossed by an M6 guide (two narrower widenings stopped the router with DRT-0229 on M7 columns that no M6 guide crossed). Routed alone, the clock nets then had 9.2 um below M6 (runs/052). The route stage's legalizations hold the clock trees' cells in place: free, they moved the row input gate's delay line 10.8 to 13.0 um apart, which delayed its registers by 83 ps at SS (runs/053).
 
-clk_noc enters at the middle of the north edge and serves only the two bus strips, 190 um apart. Its tree above the leaf buffers is designed from the floorplan and replaces the tree builder's levels. The root drives a run on M7 down to the repeater channel in the middle of the core, where two buffers send equal runs back north and on south to a feed near the middle of each strip. Each feed drives four branch buffers along its strip, and each branch the leaf buffers nearest to it. Every net of this trunk has one or two loads and at most about 100 um of wire, and both strips are reached through the same cells and the same lengths of wire, so they are matched by construction. The trunk's runs and the feeds are routed on M6 and M7 at three times the minimum width (96 nm) on the rule ``clock_trunk_wide``, whose spacing is 104 nm: the 72 nm that the layers' spacing tables ask beside a wire wider than 33 nm, plus half the difference between the rule's width and the layer's. The ECO stage keeps the trunk's wires, and the detailed router reads a wire that it finds in the database at the layer's default width (its reader of existing wires passes over the wire's rule), so it measures its neighbours from a 32 nm wire, 32 nm inside the real edge. At rule spacings of 64 and 72 nm the sign-off found 50 and 45 bus and branch wires and via pads 53 to 64 nm from the feeds and runs (runs/034, runs/035); at 104 nm, on the same ECO database with the neighbour nets routed again, ``routing``, ``lvs`` and ``drc`` pass (runs/037). On the 64 nm grid the wider spacing costs no track at the route stage, where a neighbour stands three tracks from the wide wire's centre at 72 nm as at 104 nm. The clk_core tree's top net (``clknet_0_clk_core``, 160 um from the root at the west edge to the tree's two halves) is on the same rule, so that the ECO stage keeps its route-stage wires too, and so is the top net of the free registers' tree (``clknet_0_clk_core_regs``, whose BUFx24 feeds the delay lines of its leaves across 91 um; its far load read 60.5 ps at SS at the default width, runs/046, and 40.7 ps on the rule, runs/048). The clock stage sizes the tree's drivers on its placement estimate, which reads long nets low: the tree builder's top-level nets of 140 to 150 um read 67.5 and 69.9 ps at SS in runs/048. Put on the rule after the route stage, in the patch stage (runs/049) or in the ECO stage (runs/050), such nets did not route cleanly or left the clock layers, and put on it at the end of the clock stage, after the balance, they moved the clock arrivals apart (runs/051), so the flow does not widen them. At the default width the runs lay between bus bits on M7 and took 14 to 21 fF of coupling, and the turn buffers' inputs saw 95.7 ps at SS (runs/026); double width, which runs/026 to runs/030 used, gives a wire 64 nm wide, an even multiple of the 32 nm minimum, which the deck's M6.W.3 and M7.W.3 forbid (two markers at a wire's ends in runs/030). A run at double width and spacing finds no M7 where the bus wires join a strip's registers to the pins, every other M7 track, above the north strip's registers and below the south strip's; a root placed there, at the pin's side of the north strip, had its whole run laid on M5 at the default width (126.6 ps at the turn buffers' inputs, runs/028), and so had a run beside an M7 strap (runs/029). The root, the feeds and the branch buffers therefore stand four rows inside each strip's registers, on the channel side, and the three runs take columns of their own: the root's at the pin (x 63.9 um), and each turn buffer's with its feed half way between the pin and the nearest M7 strap on its side (x 61.05 um for the north run, 65.79 um for the south run), found by query. In the route stage of runs/030 all three runs and both feeds were routed on M6 and M7 at double width; the ECO stage, which then routed every net again, laid the root's run on M5 at the default width (90.0 um, turn inputs 73.7 ps at SS), so the ECO stage now keeps the trunk's wires from the route stage. Kept as the route stage wrote them, the wires stay open to the router's rip-up: on runs/030's route database, at double width, the root's and north runs stayed on M7 while the router tore up the south run and laid it on M5 (runs/032). Writing the kept wires again with the FIXED wire type kept every run on M7 (runs/033, runs/034), but the rewrite put the router's patches at the origin and the router did not hold the bus wires that it laid beside the fixed wires to their wide-wire spacing, which failed ``routing``, ``lvs`` and ``drc`` (runs/034). The ECO stage therefore keeps the wires with the route stage's wire type. In the clock stage's estimate the strips' mean arrivals are 0.3 ps apart (203.8 and 203.5 ps). A remaining difference over 8 ps would be taken out by delay buffers ahead of the earlier strip's feed.
+clk_noc enters at the middle of the north edge and serves only the two bus strips, 190 um apart. Its tree above the leaf buffers is designed from the floorplan and replaces the tree builder's levels. The root drives a run on M7 down to the repeater channel in the middle of the core, where two buffers send equal runs back north and on south to a feed near the middle of each strip. Each feed drives four branch buffers along its strip, and each branch the leaf buffers nearest to it. Every net of this trunk has one or two loads and at most about 100 um of wire, and both strips are reached through the same cells and the same lengths of wire, so they are matched by construction. The trunk's runs and the feeds are routed on M6 and M7 at three times the minimum width (96 nm) on the rule ``clock_trunk_wide``, whose spacing is 104 nm: the 72 nm that the layers' spacing tables ask beside a wire wider than 33 nm, plus half the difference between the rule's width and the layer's. The ECO stage keeps the trunk's wires, and the detailed router reads a wire that it finds in the database at the layer's default width (its reader of existing wires passes over the wire's rule), so it measures its neighbours from a 32 nm wire, 32 nm inside the real edge. At rule spacings of 64 and 72 nm the sign-off found 50 and 45 bus and branch wires and via pads 53 to 64 nm from the feeds and runs (runs/034, runs/035); at 104 nm, on the same ECO database with the neighbour nets routed again, ``routing``, ``lvs`` and ``drc`` pass (runs/037). On the 64 nm grid the wider spacing costs no track at the route stage, where a neighbour stands three tracks from the wide wire's centre at 72 nm as at 104 nm. The clk_core tree's top net (``clknet_0_clk_core``, 160 um from the root at the west edge to the tree's two halves) is on the same rule, so that the ECO stage keeps its route-stage wires too, The top net of the free registers' tree (``clknet_0_clk_core_regs``, whose BUFx24 feeds the delay lines of its leaves across 91 um) stays at the default width: its far load read 60.5 ps at SS at the default width (runs/046) and 40.7 ps on the rule (runs/048), but on the rule the router stepped to its delay buffers' pins on M4 and M5 beside the wide M6 (8.3 of runs/054's 9.3 um of clock wire below M6), and routed again among the routed block it lay on M2 (49.4 um, runs/055). The rounds that route the counted clock nets again leave a net on the rule alone. The clock stage sizes the tree's drivers on its placement estimate, which reads long nets low: the tree builder's top-level nets of 140 to 150 um read 67.5 and 69.9 ps at SS in runs/048. Put on the rule after the route stage, in the patch stage (runs/049) or in the ECO stage (runs/050), such nets did not route cleanly or left the clock layers, and put on it at the end of the clock stage, after the balance, they moved the clock arrivals apart (runs/051), so the flow does not widen them. At the default width the runs lay between bus bits on M7 and took 14 to 21 fF of coupling, and the turn buffers' inputs saw 95.7 ps at SS (runs/026); double width, which runs/026 to runs/030 used, gives a wire 64 nm wide, an even multiple of the 32 nm minimum, which the deck's M6.W.3 and M7.W.3 forbid (two markers at a wire's ends in runs/030). A run at double width and spacing finds no M7 where the bus wires join a strip's registers to the pins, every other M7 track, above the north strip's registers and below the south strip's; a root placed there, at the pin's side of the north strip, had its whole run laid on M5 at the default width (126.6 ps at the turn buffers' inputs, runs/028), and so had a run beside an M7 strap (runs/029). The root, the feeds and the branch buffers therefore stand four rows inside each strip's registers, on the channel side, and the three runs take columns of their own: the root's at the pin (x 63.9 um), and each turn buffer's with its feed half way between the pin and the nearest M7 strap on its side (x 61.05 um for the north run, 65.79 um for the south run), found by query. In the route stage of runs/030 all three runs and both feeds were routed on M6 and M7 at double width; the ECO stage, which then routed every net again, laid the root's run on M5 at the default width (90.0 um, turn inputs 73.7 ps at SS), so the ECO stage now keeps the trunk's wires from the route stage. Kept as the route stage wrote them, the wires stay open to the router's rip-up: on runs/030's route database, at double width, the root's and north runs stayed on M7 while the router tore up the south run and laid it on M5 (runs/032). Writing the kept wires again with the FIXED wire type kept every run on M7 (runs/033, runs/034), but the rewrite put the router's patches at the origin and the router did not hold the bus wires that it laid beside the fixed wires to their wide-wire spacing, which failed ``routing``, ``lvs`` and ``drc`` (runs/034). The ECO stage therefore keeps the wires with the route stage's wire type. In the clock stage's estimate the strips' mean arrivals are 0.3 ps apart (203.8 and 203.5 ps). A remaining difference over 8 ps would be taken out by delay buffers ahead of the earlier strip's feed.
 
 Resets
 ------
@@ -284,7 +284,7 @@ Row and write pins are ordered by bit along the middle band of the west and east
 Crossing bus
 ~~~~~~~~~~~~
 
-The bus runs down the middle of the core on M7, across the row path on M4 and M6 at right angles. Its 576 pins stand on every other M7 track (128 nm), so the band is about 74 um wide and keeps room for the M7 supply straps and the global router's reserve. At one track a bit (a band of 37 um) the router moved about 90 bits to M5. An unbuffered M5 wire of 187 um has about 60 ps of Elmore delay and 132 ps of slew, over the 120 ps limit, and the global router lays a long run on the lowest vertical layer with room, which over the macros is M5. Each bit therefore has a BUFx6f repeater at mid-span, in a channel of standard-cell rows between the row buffer's upper and lower halves (6.24 um between the macros, eight rows inside their halos). The repeaters stand under their pins in five rows of the channel, bit i in row i mod 5, which leaves each repeater 0.64 um and keeps three rows for the clk_noc trunk and for the repair buffers of the nets that cross the row buffer. Six rows of BUFx10 would have been 10 ps faster behind the repeaters, but the route stage's repair buffers then no longer fitted the channel. Each half of a bit is a run of about 98 um. Routed with its neighbours on adjacent tracks of the band, such a run reads about 100 ps of slew at SS, most of it from the wire and its coupling. The global router lays about half of the band's wire on M5 over the macros and half on M7. Taking 90% of M5's capacity there, to keep the bus on M7, whose resistance per micron is two thirds of M5's, made the router send bits round the row buffer instead: 176 bus nets had over 120 um of guides against 23 without it, some routed runs reached 196 to 224 ps, and the detailed router needed 32 iterations at the row buffer's west edge (runs/026, runs/027). The bus nets are kept from the repairs of the placement, clock and route stages and freed for the ECO and patch stages' slew repair on the extracted wires. Left to the router alone, some runs reached 196 ps at SS. A repair buffer on a run finds a site only in the channel or the strips, so these repairs can also leave a run slow (151 ps behind ``wire25554`` in runs/022; in runs/028 the four data pins over the limit were all behind BUFx3 repair buffers driving 46 to 95 um). The slew repairs on routed wires therefore use no buffer weaker than the repeater's BUFx6f, and the patch stage runs three rounds, each on the extracted wires of the round before (runs/030: 37 pins over 120 ps after the ECO's route, 2 after the patch). repair_design judges a net by its own wire estimate and left one net of 35 um behind an AO21x2 at 137.7 ps through all three rounds (runs/030); a net still over the limit whose driver is weaker than BUFx6f therefore gets a BUFx6f beside its driver (tried on runs/030's database in runs/032). Where the band of hold buffers along the west edge leaves no free site near the driver, such a BUFx6f was legalized up to 20 um away, and the row inputs' hold buffers then drove that distance at up to 139 ps (runs/038); the repair buffers on those nets had left them 88 to 112 ps of hold slack at FF. A hold buffer on a net over the limit is therefore first swapped in place for the plain buffer of its width, HB4xp67 to BUFx4, unless the hold slack through it would fall below 10 ps (runs/040, runs/041). The two register stages sit in strips of 11 rows near the north and south edges, bit i under its pin. Apart from the repeater channel, no cells are placed where the bus crosses the row buffer. The M7 straps cross the band at their normal pitch and take about 15% of its tracks.
+The bus runs down the middle of the core on M7, across the row path on M4 and M6 at right angles. Its 576 pins stand on every other M7 track (128 nm), so the band is about 74 um wide and keeps room for the M7 supply straps and the global router's reserve. At one track a bit (a band of 37 um) the router moved about 90 bits to M5. An unbuffered M5 wire of 187 um has about 60 ps of Elmore delay and 132 ps of slew, over the 120 ps limit, and the global router lays a long run on the lowest vertical layer with room, which over the macros is M5. Each bit therefore has a BUFx6f repeater at mid-span, in a channel of standard-cell rows between the row buffer's upper and lower halves (6.24 um between the macros, eight rows inside their halos). The repeaters stand under their pins in five rows of the channel, bit i in row i mod 5, which leaves each repeater 0.64 um and keeps three rows for the clk_noc trunk and for the repair buffers of the nets that cross the row buffer. Six rows of BUFx10 would have been 10 ps faster behind the repeaters, but the route stage's repair buffers then no longer fitted the channel. Each half of a bit is a run of about 98 um. Routed with its neighbours on adjacent tracks of the band, such a run reads about 100 ps of slew at SS, most of it from the wire and its coupling. The global router lays about half of the band's wire on M5 over the macros and half on M7. Taking 90% of M5's capacity there, to keep the bus on M7, whose resistance per micron is two thirds of M5's, made the router send bits round the row buffer instead: 176 bus nets had over 120 um of guides against 23 without it, some routed runs reached 196 to 224 ps, and the detailed router needed 32 iterations at the row buffer's west edge (runs/026, runs/027). The bus nets are kept from the repairs of the placement, clock and route stages and freed for the ECO and patch stages' slew repair on the extracted wires. Left to the router alone, some runs reached 196 ps at SS. A repair buffer on a run finds a site only in the channel or the strips, so these repairs can also leave a run slow (151 ps behind ``wire25554`` in runs/022; in runs/028 the four data pins over the limit were all behind BUFx3 repair buffers driving 46 to 95 um). The slew repairs on routed wires therefore use no buffer weaker than the repeater's BUFx6f, and the patch stage runs three rounds, each on the extracted wires of the round before (runs/030: 37 pins over 120 ps after the ECO's route, 2 after the patch). repair_design judges a net by its own wire estimate and left one net of 35 um behind an AO21x2 at 137.7 ps through all three rounds (runs/030); a net still over the limit whose driver is weaker than BUFx6f therefore gets a BUFx6f beside its driver (tried on runs/030's database in runs/032), and one whose driver is BUFx6f or stronger gets a BUFx12f halfway from the driver to the middle of its loads over the limit, which then drives those loads (runs/054: one load at 123.5 ps at SS behind a BUFx6f; runs/055: 23 loads of a BUFx16f to 127.5 ps at FF on 3.3 kOhm of wire). Where the band of hold buffers along the west edge leaves no free site near the driver, such a BUFx6f was legalized up to 20 um away, and the row inputs' hold buffers then drove that distance at up to 139 ps (runs/038); the repair buffers on those nets had left them 88 to 112 ps of hold slack at FF. A hold buffer on a net over the limit is therefore first swapped in place for the plain buffer of its width, HB4xp67 to BUFx4, unless the hold slack through it would fall below 10 ps (runs/040, runs/041). The two register stages sit in strips of 11 rows near the north and south edges, bit i under its pin. Apart from the repeater channel, no cells are placed where the bus crosses the row buffer. The M7 straps cross the band at their normal pitch and take about 15% of its tracks.
 
 Macro halos and channels leave every standard-cell row either abutting nothing or wide enough for a tap cell within 30 um of every cell.
 
@@ -326,6 +326,8 @@ At 1000 ps with 30 ps of setup uncertainty, a register-to-register path has 970 
      - 60% less uncertainty
 
 Port delays count from the mean clock arrival at the registers. Every output is driven by a register, and every input enters a register through no more than a small amount of logic.
+
+After routing, setup is repaired to 15 ps at SS in the ECO stage and to 14 ps at SS in each of the three patch rounds, each on its own extracted wires, and the hold repairs may not take setup below 12 ps. Repaired to 0 ps in the ECO stage, whose route of the whole block follows the repair, the budget from ``m_desc_ready`` into the descriptor queue signed off at +9.1 ps (runs/054) and -1.4 ps (runs/055) at SS with the aging derate; its path has about 520 ps of logic, through two gates of fanout 24.
 
 The register group of a port is kept within 30 ps of the mean arrival.
 
