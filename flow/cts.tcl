@@ -565,12 +565,12 @@ proc delay_line_start {box count lead} {
     return [list $x $y]
 }
 
-# The row input registers are brought 30 ps ahead of the target, inside the port skew limit of 50 ps. Their
+# The row input registers are brought 25 ps ahead of the target, inside the port skew limit of 50 ps. Their
 # inputs may change at the mean clock arrival, so their clock latency past it must be covered by hold
 # buffers, which crowded the west edge and stalled the detailed router there (runs/014). With 45 ps, and the
 # delay line held in place through the route stage, they stood 57.6 ps ahead of the routed mean (runs/054);
-# 30 ps gave 47.8 ps (runs/055).
-set group_offsets {u_ingress.u_input_gate.* -30.0}
+# 30 ps gave 47.8 ps (runs/055), and 25 ps leaves room for the spread between runs.
+set group_offsets {u_ingress.u_input_gate.* -25.0}
 set delay_buffers 0
 for {set round 0} {$round < 4} {incr round} {
     set changed 0
