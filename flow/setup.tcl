@@ -399,19 +399,13 @@ proc clock_nets_below_clock_layers {} {
 # up to clear a violation nearby is routed again without that charge, and between two pins a few microns apart a
 # run on M3 or M4 then costs less than the vias up to M6 and back (2.2 um of M4 between two clock delay buffers
 # under their M6 guide). Such nets are taken off and routed again on their guides, for up to the given number of
-# rounds. A net on the trunk rule keeps its wires: routed again among the routed block, the free registers' tree
-# top net, then on the rule, lay on M2 (49.4 um, runs/055). OpenROAD only.
+# rounds. Nets on the trunk rule are routed again too: left out, a clk_noc trunk net kept a step of 1.1 or 1.2 um
+# after the route stage in both runs of the flow that left them out (runs/056), which the ECO stage, keeping the
+# rule's wires, would carry to the end, while in runs/054 the round had cleared such a step of 1.5 um on
+# clk_noc_north_feed_out. OpenROAD only.
 proc reroute_low_clock_nets {stage_dir rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
-        set found {}
-        foreach item [clock_nets_below_clock_layers] {
-            if {[[lindex $item 0] getNonDefaultRule] eq "NULL"} {
-                lappend found $item
-            } else {
-                puts [format "clock wire below M6: %.1f um on %s, on the trunk rule, kept" [lindex $item 1] \
-                    [[lindex $item 0] getName]]
-            }
-        }
+        set found [clock_nets_below_clock_layers]
         if {![llength $found]} {
             break
         }
