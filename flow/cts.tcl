@@ -565,12 +565,12 @@ proc delay_line_start {box count lead} {
     return [list $x $y]
 }
 
-# The row input registers are brought 25 ps ahead of the target, inside the port skew limit of 50 ps. Their
+# The row input registers are brought 15 ps ahead of the target, inside the port skew limit of 50 ps. Their
 # inputs may change at the mean clock arrival, so their clock latency past it must be covered by hold
 # buffers, which crowded the west edge and stalled the detailed router there (runs/014). With 45 ps, and the
 # delay line held in place through the route stage, they stood 57.6 ps ahead of the routed mean (runs/054);
-# 30 ps gave 47.8 ps (runs/055), and 25 ps leaves room for the spread between runs.
-set group_offsets {u_ingress.u_input_gate.* -25.0}
+# 30 ps gave 47.8 ps (runs/055) and 52.4 ps (runs/056), and 25 ps gave the same delay line as 30 ps.
+set group_offsets {u_ingress.u_input_gate.* -15.0}
 set delay_buffers 0
 for {set round 0} {$round < 4} {incr round} {
     set changed 0
@@ -1005,6 +1005,20 @@ if {$core_tree_root eq "NULL"} {
     error "the clk_core tree has no root buffer clkbuf_0_clk_core"
 }
 set trunk_nets [list [[$core_tree_root findITerm Y] getNet]]
+# The two nets below it (clkbuf_1_0__f_clk_core and clkbuf_1_1__f_clk_core) each span about 100 um to their leaf
+# and delay buffers, where the placement estimate reads them low: the far load of the east one, 86 um west of
+# its BUFx24, read 68.5 ps at SS in runs/054 and 74.4 ps in runs/056 on nearly the same wires, against the
+# specification's 70 ps, as runs/048's top-level nets of 140 to 150 um read 67.5 and 69.9 ps. They take the rule
+# as well; their loads are BUFx8 to BUFx24, whose pins the trunk rule's nets reach on M6 (no wire below M6 on
+# clknet_0_clk_core in runs/056).
+foreach iterm [[lindex $trunk_nets 0] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend trunk_nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+if {[llength $trunk_nets] != 3} {
+    error "the clk_core tree's root drives [expr {[llength $trunk_nets] - 1}] buffers, not two"
+}
 # The top net of the free registers' tree (clkbuf_0_clk_core_regs, BUFx24, eight delay lines from x 22 to
 # 113 um) stays at the default width. On the trunk rule (runs/048 to runs/055) the router stepped to its delay
 # buffers' pins on M4 and M5, beside the rule's wide M6, 8.3 of runs/054's 9.3 um of clock wire below M6, and
