@@ -53,3 +53,8 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 049,2026-12-27,patch (trial: slow clock nets widened in the patch stage),runs/048 stages up to the ECO stage,,,,,1415,,,,"nine clock nets over 55 ps at SS on the wide rule; the incremental route among the kept wires ended with 1,415 violations; stopped; widening moved to the ECO stage (379b68e)"
 050,2026-12-27,eco to final (trial: slow clock nets widened in the ECO stage),runs/048 stages up to the route stage,17.9,,9.1,0,0,6438.9,,,"SIGNOFF FAIL: electrical (31 data pins over 120 ps at SS, worst 604.7 ps) and record (wire 564,378 um); ten clock nets widened; worst clock-tree pin 67.1 ps at SS; clock wire below M6 211.9 um, 180.1 um of it on the widened nets; widening taken out (6c7995b)"
 051,2026-12-27,cts and route (trial: clock nets over 42.5 ps on the clock-stage estimate widened at the end of the clock stage),runs/048 placement database,-45.7,-156.3,-54.7,,,,,,"21 nets on the wide rule; first global route +15.70 / +4.40 ps, after the repairs -45.69 / -54.68 ps (runs/048: -7.45 / -14.56): the widening after the balance moved the clock arrivals apart; stopped at the global route, not taken into the flow"
+052,2026-12-27,cts and clock nets routed alone (trials),runs/048 clock stage,,,,,0,,,,"clock nets above the leaves routed alone: 66.4 um below M6 on runs/048's clock stage, 32 of 35 nets with two pins of different cells within 4 um; the loads of pairs 1 to 4.5 um apart moved 5.5 um away: 44.7 um; M7 guides to two strap-free columns with M6 guides six columns beyond their ends: 9.2 um, 0 violations (two narrower widenings stopped with DRT-0229)"
+053,2026-12-27,signoff (two clean runs of df4642f and 021cd1d),clean clones,,,-58.6,,,,,,"both stopped in their ECO stage: the route stage's legalization moved the row input gate's delay line 10.8 to 13.0 um, its registers' clock +83 ps at SS, 513 hold endpoints after routing"
+054,2026-12-27,signoff (one make signoff of 9fda0a9 from an empty build beside the lock),clean clone of 9fda0a9,9.1,,7.4,0,0,6429.3,59.1,4381,"SIGNOFF FAIL: clocks (clk_core port skew 57.6 ps) and electrical (wire25685/A 123.5 ps at SS); clock wire below M6 9.3 um, 8.3 um of it on the wide-rule clknet_0_clk_core_regs"
+055,2026-12-27,cts to signoff (trial: row inputs 30 ps ahead),8ba54ec with stages to placement from runs/054,-1.4,,7.2,0,0,6435.7,59.1,4342,"SIGNOFF FAIL: slack (m_desc_ready budget -1.4 ps at SS) and electrical (10 pins at FF, 127.5 ps, 23 loads of a BUFx16f); port skew 47.8 ps passes; clock wire below M6 49.4 um, all on clknet_0_clk_core_regs, which the ECO stage's round laid on M2"
+056,2026-12-28,signoff (clean runs of eef4808 and b6ca20c side by side),clean clones,21.1,,7.2,0,0,6430.7,59.1,4342,"eef4808: SIGNOFF FAIL on clocks (clk_core port skew 52.4 ps); own checks: clock-tree pin 74.4 ps at SS (clkbuf_leaf_0_clk_core/A), clock wire below M6 5.3 um in 4 pieces, one of them a trunk net's that the rounds left alone; setup +21.1 / +167.5 / +222.8 ps, data transition 107.8 ps; make restarted after the ECO stage; b6ca20c (25 ps lead, the same delay line) stopped in its route stage"
