@@ -20,6 +20,76 @@ report_worst_slack -min >> $stage_dir/summary.rpt
 report_tns >> $stage_dir/summary.rpt
 report_check_types -max_slew -max_capacitance -violators >> $stage_dir/summary.rpt
 
+# The row input registers' lead on the routed clock. The clock stage brings them ahead of the other groups on its
+# placement estimate, and after routing they stood 52.4 ps ahead of the mean clock arrival, over the port skew
+# limit of 50 ps, when the clock stage had aimed at 30 ps (runs/056), and 57.6 ps when it had aimed at 45 ps
+# (runs/054); the delay line grows in steps of one BUFx2, and an aim of 15 to 30 ps gave the same line. Here the
+# line's delay cells are swapped for the RVT BUFx2, which has the LVT cell's footprint and pins, one at a time
+# from the gate back, until the lead is at most 35 ps at SS, measured with the clock arrival helper that the SDC
+# reads from the sign-off (midway between early and late arrival, against the mean of every register's). On
+# runs/056's route database each swap
+# added 5.7 ps to the row input registers, and four took the lead from 52.6 to 30.9 ps. The swap comes before
+# the nets' pins are recorded, so the line's nets keep their routed wires.
+proc gate_sink_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            } else {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $pins
+}
+proc row_input_lead {gate} {
+    lassign [::clock_arrival::measure clk_core] name latencies means
+    set sinks [gate_sink_pins $gate]
+    set earliest ""
+    dict for {pin corners} $latencies {
+        if {[lsearch -exact $sinks [get_full_name $pin]] >= 0} {
+            set time [dict get $corners ss]
+            set earliest [expr {$earliest eq "" ? $time : min($earliest, $time)}]
+        }
+    }
+    if {$earliest eq ""} {
+        error "no register of [$gate getName] has a clock arrival"
+    }
+    return [expr {([dict get $means ss] - $earliest) * 1e12}]
+}
+set lead_limit 35.0
+set input_gate [$block findInst u_ingress.u_input_gate.u_cell]
+if {$input_gate eq "NULL"} {
+    error "no row input gate u_ingress.u_input_gate.u_cell"
+}
+set line_pin [$input_gate findITerm CLK]
+set lead [row_input_lead $input_gate]
+set lead_before $lead
+set swapped 0
+while {$lead > $lead_limit} {
+    set cell [[[$line_pin getNet] getFirstOutput] getInst]
+    if {![string match clock_delay* [$cell getName]]} {
+        puts [format "eco: the row input line has no delay cell left to swap, lead %.1f ps" $lead]
+        break
+    }
+    if {[[$cell getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+        replace_cell [$cell getName] BUFx2_ASAP7_75t_R
+        incr swapped
+        set lead [row_input_lead $input_gate]
+    }
+    set line_pin [$cell findITerm A]
+}
+set report [open $stage_dir/summary.rpt a]
+puts $report [format "row input lead %.1f ps, %d delay cells swapped for RVT, %.1f ps" $lead_before $swapped $lead]
+close $report
+puts [format "eco: row input lead %.1f ps, %d delay cells swapped for RVT, %.1f ps" $lead_before $swapped $lead]
+
 # Each net's pins with their cells' masters and places, to find the nets that the repairs touch.
 proc net_pins {net} {
     set pins {}
