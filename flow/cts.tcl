@@ -1005,20 +1005,16 @@ if {$core_tree_root eq "NULL"} {
     error "the clk_core tree has no root buffer clkbuf_0_clk_core"
 }
 set trunk_nets [list [[$core_tree_root findITerm Y] getNet]]
-# The two nets below it (clkbuf_1_0__f_clk_core and clkbuf_1_1__f_clk_core) each span about 100 um to their leaf
-# and delay buffers, where the placement estimate reads them low: the far load of the east one, 86 um west of
-# its BUFx24, read 68.5 ps at SS in runs/054 and 74.4 ps in runs/056 on nearly the same wires, against the
-# specification's 70 ps, as runs/048's top-level nets of 140 to 150 um read 67.5 and 69.9 ps. They take the rule
-# as well; their loads are BUFx8 to BUFx24, whose pins the trunk rule's nets reach on M6 (no wire below M6 on
-# clknet_0_clk_core in runs/056).
-foreach iterm [[lindex $trunk_nets 0] getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend trunk_nets [[[$iterm getInst] findITerm Y] getNet]
-    }
+# Of the two nets below it, the east one (clkbuf_1_0__f_clk_core's) spans 100 um from a BUFx24 in the east
+# half to a leaf buffer 86 um west of it, which read 68.5 ps at SS in runs/054 and 74.4 ps in runs/056 on nearly
+# the same wires, against the specification's 70 ps; the clock stage's placement estimate reads such long nets
+# low. It takes the rule as well. The west one stays at the default width: on the rule its stacks to its leaf
+# buffers' pins left 4.5 um below M6 after the first detailed route, where the east one had none (runs/057).
+set east_half [$block findInst clkbuf_1_0__f_clk_core]
+if {$east_half eq "NULL"} {
+    error "the clk_core tree has no east half buffer clkbuf_1_0__f_clk_core"
 }
-if {[llength $trunk_nets] != 3} {
-    error "the clk_core tree's root drives [expr {[llength $trunk_nets] - 1}] buffers, not two"
-}
+lappend trunk_nets [[$east_half findITerm Y] getNet]
 # The top net of the free registers' tree (clkbuf_0_clk_core_regs, BUFx24, eight delay lines from x 22 to
 # 113 um) stays at the default width. On the trunk rule (runs/048 to runs/055) the router stepped to its delay
 # buffers' pins on M4 and M5, beside the rule's wide M6, 8.3 of runs/054's 9.3 um of clock wire below M6, and

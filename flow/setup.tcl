@@ -399,13 +399,21 @@ proc clock_nets_below_clock_layers {} {
 # up to clear a violation nearby is routed again without that charge, and between two pins a few microns apart a
 # run on M3 or M4 then costs less than the vias up to M6 and back (2.2 um of M4 between two clock delay buffers
 # under their M6 guide). Such nets are taken off and routed again on their guides, for up to the given number of
-# rounds. Nets on the trunk rule are routed again too: left out, a clk_noc trunk net kept a step of 1.1 or 1.2 um
-# after the route stage in both runs of the flow that left them out (runs/056), which the ECO stage, keeping the
-# rule's wires, would carry to the end, while in runs/054 the round had cleared such a step of 1.5 um on
-# clk_noc_north_feed_out. OpenROAD only.
+# rounds. A net on the trunk rule keeps its wires. Routed again among the routed block, the free registers'
+# tree top net, then on the rule, lay on M2 (49.4 um, runs/055), and when a round took up two rule nets with 5.8
+# um below M6, the router tore up the clk_noc north run beside them and laid 89.1 um of it on M5 (runs/057). Left
+# alone, a trunk net kept a step of 1.1 or 1.2 um (runs/056). OpenROAD only.
 proc reroute_low_clock_nets {stage_dir rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
-        set found [clock_nets_below_clock_layers]
+        set found {}
+        foreach item [clock_nets_below_clock_layers] {
+            if {[[lindex $item 0] getNonDefaultRule] eq "NULL"} {
+                lappend found $item
+            } else {
+                puts [format "clock wire below M6: %.1f um on %s, on the trunk rule, kept" [lindex $item 1] \
+                    [[lindex $item 0] getName]]
+            }
+        }
         if {![llength $found]} {
             break
         }
