@@ -643,23 +643,57 @@ set_placement_padding -global -left 0 -right 0
 # M3 to M5 beside it, once for 39 um under the pair (clock nets routed alone, runs/045). Such a cell moves
 # clear of the pair, the shorter way, and is legalized there with every other cell held in place and the
 # pairs blocked for the legalizer, which otherwise put most of them back into the places that they had left.
-set stack_pins [dict create]
-foreach port {clk_core clk_noc} {
-    foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
-        set above_leaves 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-                set above_leaves 0
-            }
-        }
-        if {$above_leaves} {
+# The nets of both trees above their leaves. OpenROAD only.
+proc clock_stack_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port {clk_core clk_noc} {
+        foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
+            set above_leaves 1
             foreach iterm [$net getITerms] {
-                if {![string match clk_noc_* [[$iterm getInst] getName]]} {
-                    dict lappend stack_pins [$iterm getInst] $iterm
+                if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                    set above_leaves 0
                 }
+            }
+            if {$above_leaves} {
+                lappend nets $net
             }
         }
     }
+    return $nets
+}
+set stack_pins [dict create]
+foreach net [clock_stack_nets] {
+    foreach iterm [$net getITerms] {
+        if {![string match clk_noc_* [[$iterm getInst] getName]]} {
+            dict lappend stack_pins [$iterm getInst] $iterm
+        }
+    }
+}
+# Cells that the legalizer put more than 3 um from where they were sent go back home, and the others are
+# legalized around them. moves: each cell with its home and the place it was sent to, {home_x home_y x y}.
+# Returns the cells sent back.
+proc send_back_far_moves {moves} {
+    global dbu
+    set returned {}
+    dict for {inst move} $moves {
+        lassign $move home_x home_y x y
+        lassign [$inst getLocation] new_x new_y
+        if {abs($new_x - $x) + abs($new_y - $y) > 3 * $dbu} {
+            $inst setLocation $home_x $home_y
+            lappend returned $inst
+        }
+    }
+    if {[llength $returned]} {
+        set held {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[lsearch -exact $returned $inst] < 0} {
+                lappend held $inst
+            }
+        }
+        legalize_around $held
+    }
+    return $returned
 }
 for {set round 1} {1} {incr round} {
     set moved [dict create]
@@ -711,25 +745,11 @@ for {set round 1} {1} {incr round} {
     }
 
     # A cell that found room only further away goes back: a BUFx24 moved 13 um took its far load to 76.7 ps.
-    set returned {}
+    set homes [dict create]
     dict for {inst origin} $origins {
-        lassign $origin x y
-        lassign [$inst getLocation] new_x new_y
-        if {abs($new_x - $x) + abs($new_y - $y) > 3 * $dbu} {
-            $inst setLocation $x $y
-            lappend returned $inst
-        }
+        dict set homes $inst [list {*}$origin {*}$origin]
     }
-    if {[llength $returned]} {
-        set held {}
-        foreach inst [$block getInsts] {
-            if {[lsearch -exact $returned $inst] < 0} {
-                lappend held $inst
-            }
-        }
-        legalize_around $held
-    }
-    puts "clock cells moved back: [llength $returned]"
+    puts "clock cells moved back: [llength [send_back_far_moves $homes]]"
 }
 estimate_parasitics -placement
 puts "clock drivers resized after the moves: [size_clock_drivers $clock_sizes $sizing_target]"
@@ -745,24 +765,6 @@ estimate_parasitics -placement
 # every other cell held; it goes back if the legalizer puts it more than 3 um from that place. This comes before
 # the repairs, so that they see the moved cells, and the hold repair's legalization and the mirroring keep the
 # clock cells where this leaves them.
-proc clock_stack_nets {} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach port {clk_core clk_noc} {
-        foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
-            set above_leaves 1
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-                    set above_leaves 0
-                }
-            }
-            if {$above_leaves} {
-                lappend nets $net
-            }
-        }
-    }
-    return $nets
-}
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -905,24 +907,7 @@ proc separate_close_clock_pins {rounds} {
             }
         }
         legalize_around $held
-        set returned {}
-        dict for {inst target} $targets {
-            lassign $target x y target_x target_y
-            lassign [$inst getLocation] new_x new_y
-            if {abs($new_x - $target_x) + abs($new_y - $target_y) > 3 * $dbu} {
-                $inst setLocation $x $y
-                lappend returned $inst
-            }
-        }
-        if {[llength $returned]} {
-            set held {}
-            foreach inst [$block getInsts] {
-                if {[lsearch -exact $returned $inst] < 0} {
-                    lappend held $inst
-                }
-            }
-            legalize_around $held
-        }
+        set returned [send_back_far_moves $targets]
         puts "clock cells moved from close pins: [expr {[dict size $targets] - [llength $returned]}], moved back: [llength $returned]"
     }
 }
