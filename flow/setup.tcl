@@ -399,21 +399,15 @@ proc clock_nets_below_clock_layers {} {
 # up to clear a violation nearby is routed again without that charge, and between two pins a few microns apart a
 # run on M3 or M4 then costs less than the vias up to M6 and back (2.2 um of M4 between two clock delay buffers
 # under their M6 guide). Such nets are taken off and routed again on their guides, for up to the given number of
-# rounds. A net on the trunk rule keeps its wires. Routed again among the routed block, the free registers'
-# tree top net, then on the rule, lay on M2 (49.4 um, runs/055), and when a round took up two rule nets with 5.8
-# um below M6, the router tore up the clk_noc north run beside them and laid 89.1 um of it on M5 (runs/057). Left
-# alone, a trunk net kept a step of 1.1 or 1.2 um (runs/056). OpenROAD only.
+# rounds. Nets on the trunk rule are routed again too. Left out, a clk_noc trunk net kept a step of 1.1 or 1.2 um
+# (runs/056), and the east half's net below the clk_core root kept its steps to its loads' pins: of two clean runs
+# of one flow, the one whose rounds left the rule's nets alone ended with 17.8 um below M6, the one whose rounds
+# took them with 6.1 um (runs/058). A round that took up the west half's net, then on the rule too, with the
+# trunk, saw the router tear up the clk_noc north run and lay 89.1 um of it on M5 (runs/057); that net is no
+# longer on the rule. OpenROAD only.
 proc reroute_low_clock_nets {stage_dir rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
-        set found {}
-        foreach item [clock_nets_below_clock_layers] {
-            if {[[lindex $item 0] getNonDefaultRule] eq "NULL"} {
-                lappend found $item
-            } else {
-                puts [format "clock wire below M6: %.1f um on %s, on the trunk rule, kept" [lindex $item 1] \
-                    [[lindex $item 0] getName]]
-            }
-        }
+        set found [clock_nets_below_clock_layers]
         if {![llength $found]} {
             break
         }
