@@ -59,3 +59,4 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 055,2026-12-27,cts to signoff (trial: row inputs 30 ps ahead),8ba54ec with stages to placement from runs/054,-1.4,,7.2,0,0,6435.7,59.1,4342,"SIGNOFF FAIL: slack (m_desc_ready budget -1.4 ps at SS) and electrical (10 pins at FF, 127.5 ps, 23 loads of a BUFx16f); port skew 47.8 ps passes; clock wire below M6 49.4 um, all on clknet_0_clk_core_regs, which the ECO stage's round laid on M2"
 056,2026-12-28,signoff (clean runs of eef4808 and b6ca20c side by side),clean clones,21.1,,7.2,0,0,6430.7,59.1,4342,"eef4808: SIGNOFF FAIL on clocks (clk_core port skew 52.4 ps); own checks: clock-tree pin 74.4 ps at SS (clkbuf_leaf_0_clk_core/A), clock wire below M6 5.3 um in 4 pieces, one of them a trunk net's that the rounds left alone; setup +21.1 / +167.5 / +222.8 ps, data transition 107.8 ps; make restarted after the ECO stage; b6ca20c (25 ps lead, the same delay line) stopped in its route stage"
 057,2026-12-28,route (clean runs of f799354 and 2599462; f10cf41 stopped in its route stage),clean clones,-2.4,,-4.2,,0,,,,"f799354: the round took the trunk rule's nets and cleared the trunk's step, 8.5 um below M6 on 4 nets after the route stage; 2599462: both nets below the clk_core root on the rule, the west one 4.48 um below M6 at its leaf pins, and the round that took it up tore up the clk_noc north run and laid 89.1 um of it on M5 (111.6 um after the route stage); an aim of 15 ps gave the row input line's 9 delay cells again"
+058,2026-12-28,signoff (clean runs of 0cc6d5b and 3d23fa0 side by side),clean clones,19.7,,7.2,0,0,6466.5,,4614,"both SIGNOFF PASS, 29 checks pass; 0cc6d5b (main's flow): setup +19.7 / +163.9 / +218.7 ps, hold +7.2 / +14.1 / +15.5 ps, port skew 45.6 ps, data transition 109.1 ps, worst clock-tree pin 63.9 ps, 85.84 mW, clock wire below M6 6.1 um in 4 pieces; 3d23fa0 (rounds leave the rule's nets alone): setup +21.2 ps, clock wire 17.8 um; better than release 1.0 in setup and hold, worse in port skew, data transition, clock-tree pin and power, so not released"
