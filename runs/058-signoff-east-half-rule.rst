@@ -3,7 +3,7 @@ Two clean sign-off runs: SIGNOFF PASS, clock wire below M6 6.1 and 17.8 um
 
 Two ``make signoff`` runs side by side, of commits 3d23fa0 (/work/rel25) and 0cc6d5b (a branch, /work/rel26),
 each in a fresh clone beside the lock folder, ``build/`` a link to an empty folder under /var/cache, from the
-synthesis to the own checks without a stop, at the flow's 8 threads (1 h 51 min each). 0cc6d5b differs from
+synthesis to the own checks without a stop, at the flow's 8 threads (1 h 58 min each, own checks included). 0cc6d5b differs from
 3d23fa0 only in letting the rounds that route the counted clock nets again take the nets on the trunk rule.
 Both give SIGNOFF PASS. Main's flow is 0cc6d5b's (846c2aa), with the clock stage's script written into two procs
 for repeated blocks (71fbd22); on these runs' placement that script gives the same clock-stage database (sha256
@@ -33,6 +33,8 @@ Both: **SIGNOFF PASS**, 29 checks pass, ``lock`` among them (not applicable: fro
 faults). Own checks: the SLVT share (0.00%), the clock-tree pin slew at SS and FF in both modes, the four-state
 simulations of RTL and netlist and the scan shift through the 12 chains pass; the clock wire below M6 fails, at
 6.098 um in 4 pieces (0cc6d5b) and 17.849 um in 10 pieces (3d23fa0). ``make`` ends with status 2 on that check.
+The pictures of 0cc6d5b's routed block and of its clock nets above the leaves are ``doc/images/runs058_routed.png``
+(the final stage's picture) and ``doc/images/runs058_clock_nets.png`` (``make clock-picture``).
 
 .. list-table::
    :header-rows: 1

@@ -14,6 +14,8 @@ Release 1.0's two layouts (runs/041 and runs/042, the same flow) need not have c
 
 ![routed block of release 1.0, cells by unit, filler cells left out](doc/images/routed.png)
 
+The routed block of main's flow (runs/058) and its clock nets above the leaves by layer, with the 6.1 um below M6, are `doc/images/runs058_routed.png` and `doc/images/runs058_clock_nets.png`, copies of the final stage's picture and of `make clock-picture` on that run's build.
+
 ## Targets and results
 
 Every SRAM figure rests on a typical-only view and is an estimate.
@@ -81,7 +83,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/range_partitioner.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check, and closes with one `N passed, N failed` line. It took 5 min 26 s on this machine from a clean clone of commit 7a8c357, with an empty HOME (4 passed, 0 failed).
+It runs `signoff run signoff/range_partitioner.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on the placed database and the floorplan and scan check, and closes with one `N passed, N failed` line. It took 5 min 32 s on this machine from a clean clone of commit 13ca4f4, with an empty HOME (4 passed, 0 failed).
 
 Other targets:
 
