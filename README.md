@@ -47,7 +47,7 @@ The figures of runs/058 in bold are those worse than release 1.0's, each inside 
 
 ## Release 1.0
 
-Release 1.0 is the routed block of runs/042 (commit fade237, whose flow builds it; main has since changed the RTL and the flow for the candidates of runs/046 and runs/048), handed to chip integration as:
+Release 1.0 is the routed block of runs/042 (commit fade237, whose flow builds it; main has since changed the RTL and the flow for the candidates of runs/046, runs/048 and runs/058), handed to chip integration as:
 
 - the routed layout (GDS, DEF, database), the abstract LEF, the gate-level netlist, the extracted SPEF, the SDC of each mode written with plain numbers, and the timing models at SS (grade set-up with aging), TT and FF, built by `make final` and `make views` and read back by `make check-views`;
 - the grade report, runs/042-grade-report.rst (`make grade-report`), with the pictures of the routed block and of the clock nets above the leaves in `doc/images`;
@@ -64,7 +64,7 @@ Open at release, and standing in `signoff/pending` with its figure and cause: 11
 | constraints for func and shift, grade set-up | written; `sdc`, `constrained` and `exceptions` pass |
 | floorplan, power grid, placement, scan chains | closed: repeater channel for the bus, M8 and M9 mesh at 4.0 um and M5 straps at 2.7 um (runs/017), chains stitched gate by gate; in main's flow the bucket state macros stand where four VDD straps lie wholly on their M4 rails, which took the VDD drop from 1.21% (runs/046) to 1.06% (runs/048); `placement`, `macros`, `grid` and `ir` pass |
 | clock trees | ICGx4 gates with a feed buffer each, gate groups balanced by delay buffers, row input registers early and fed from the root beside the pin, hold repair with HB4xp67 (runs/012, runs/016, runs/025); a clk_noc trunk from the pin through the repeater channel to a feed and four branches in each strip, in columns of its own between the M7 straps, at three times the minimum width (runs/029, runs/034), on the rule `clock_trunk_wide` with 104 nm spacing (runs/037), which the clk_core tree's top net shares; `clocks` passes (port skew 32.2 ps, runs/042) and every clock-tree pin is within 70 ps at SS and FF (worst 57.9 ps, runs/042). The flow since runs/046 also splits wide leaves among copies of their leaf buffer, puts each gate's feed and delay buffers in one line clear of the supply strap pairs and moves other tree cells off the pairs (runs/045), and mirrors cells in a child process so that the stage repeats (runs/044); its worst clock-tree pin is 60.5 ps at SS. runs/048's flow also put the free registers' top net on the wide rule (40.7 ps at its far load), and its worst clock-tree pins, 69.9 ps and 67.5 ps at SS, are on the tree builder's top-level nets of 140 to 150 um, which the clock stage's placement estimate reads low. Widening such nets after routing was tried in the patch stage (1,415 router violations left, runs/049) and in the ECO stage (their wire left the clock layers, 211.9 um below M6, runs/050), and at the end of the clock stage it moved the clock arrivals apart (hold -54.7 ps on the route stage's global route, runs/051); none of these is in the flow. Main's flow (runs/058) takes clock pins of one net 1 to 4.5 um apart 5.5 um away before the repairs, holds the clock cells in the route stage's legalizations (the delay cells had moved up to 11.8 um in runs/048, runs/053), keeps the free registers' top net at the default width and puts the east half's net below the clk_core root on the trunk rule (its far leaf read 74.4 ps at SS at the default width in runs/056); the row input registers are aimed 15 ps ahead, and the ECO stage swaps their line's delay cells for RVT while they stand more than 35 ps ahead of the routed mean (none swapped in runs/058, where they stood 29.3 ps ahead); worst clock-tree pin 63.9 ps at SS and 61.6 ps at FF, port skew 45.6 ps (runs/058). |
-| routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 7 iterations in 40 min (runs/042), every trunk run on M7; `routing`, `drc` and `lvs` pass (runs/042). Open: 119.7 um of clock wire below M6, in pieces near clock buffers' pins and under the M7 straps (runs/042), after three attempts; a fourth trial (guides off the supply straps, counted nets routed again) reached 56.8 um with setup at -2.9 ps (runs/043); main's flow takes that change, guides the nets that feed clock gates too and keeps the route stage's clock wires through the ECO stage, and its candidate has 33.3 um in 22 short pieces beside pins (runs/046); main's flow (runs/058) widens the M7 clock guides to two strap-free columns on each side and the M6 guides six columns beyond each end (runs/052), and the rounds that route the counted clock nets again take the trunk rule's nets too: 6.1 um in 4 pieces beside clock pins, against 17.8 um in the run beside it whose rounds left those nets alone (runs/058); open |
+| routing | no M5 adjustment over the row buffer (runs/027); the clock nets above the leaves keep the guides of a route without overflow passes, widened by one cell on M6 and two on M7 (runs/031); route stage 0 violations after 7 iterations in 40 min (runs/042), every trunk run on M7; `routing`, `drc` and `lvs` pass (runs/042). Open: 119.7 um of clock wire below M6, in pieces near clock buffers' pins and under the M7 straps (runs/042), after three attempts; a fourth trial (guides off the supply straps, counted nets routed again) reached 56.8 um with setup at -2.9 ps (runs/043); the flow since runs/046 takes that change, guides the nets that feed clock gates too and keeps the route stage's clock wires through the ECO stage, and runs/046's candidate has 33.3 um in 22 short pieces beside pins (runs/046); main's flow (runs/058) widens the M7 clock guides to two strap-free columns on each side and the M6 guides six columns beyond each end (runs/052), and the rounds that route the counted clock nets again take the trunk rule's nets too: 6.1 um in 4 pieces beside clock pins, against 17.8 um in the run beside it whose rounds left those nets alone (runs/058); open |
 | ECO and patch stages | the ECO stage extracts in its own session, repairs (the bus nets freed for the slew repair, no buffer weaker than BUFx6f), splits slow clock leaves, adds the reset synchronizers' shift-mode hold buffers and routes the block again, keeping the route-stage wires of the nets on the trunk rule; the router reads those kept wires at the layer's default width, which the rule's 104 nm spacing allows for (runs/037, runs/038); the patch stage runs three rounds, swaps a hold buffer on a slow net for the plain buffer of its width in place (runs/040) and puts a BUFx6f beside another driver that repair_design leaves slow; `electrical` passes with no pin over 120 ps (runs/041, runs/042). Legalizing new buffers with their kept neighbours free cost 53 ps of setup and was reverted (runs/040). In main's flow the patch stage reads the SDC again on the extracted wires, since read before them it picked another reference register for the port budgets than the sign-off and missed a hold path by 0.3 fs (runs/046); the ECO stage does the same since c76a63e, and the patch stage mends weak drivers from 110 ps on and repairs hold to 7 ps (runs/048: worst data transition 107.8 ps, hold +7.1 ps at FF). Main's flow (runs/058) repairs setup to 15 ps in the ECO stage and to 14 ps at SS in each patch round, the hold buffers not taking setup under 12 ps, and puts a BUFx12f halfway to the loads over the limit of a slow net behind a BUFx6f or stronger driver: +19.7 ps setup at SS, data transition 109.1 ps. The rounds do not converge by construction: each round's route can leave a path that only the next one sees (-19.9 and -26.5 ps between rounds in 3d23fa0's run, -177.5 ps in 0cc6d5b's, both repaired by the following round, runs/058) |
 | final database, GDS, DEF, netlist, views | built by `make final` and `make views` from runs/042's final database and read back by `make check-views`: the LEF's 2,323 pins by name, edge and layer, both SDCs in a fresh session without a warning and naming every port, the SS model within 1.0 ps of the flat block at SS with the grade set-up at 12 ports; the release's hand-off (runs/042) |
 | grade report | `make grade-report`: slack per mode and clock with and without aging (setup at SS, hold at SS and FF), transitions at SS, TT and FF against 120 and 70 ps, clock wire below M6 by layer and the picture of the clock nets above the leaves (`doc/images/clock_nets.png`). Copy from the sign-off run: runs/042-grade-report.rst; the pictures in `doc/images` (routed block, clock nets) are from runs/042 |
