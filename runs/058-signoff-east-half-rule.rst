@@ -183,3 +183,21 @@ stage, route 2b714dafdcfe8f48, eco 801b894578552d5e, patch3 and final 09cc0caa12
 e6a231d7104e111f, GDS 4cf58500e6b1a5de.
 
 The two runs shared the machine, 16 threads on 15 cores.
+
+Trials on 0cc6d5b's final database: routing the last counted nets again
+-----------------------------------------------------------------------
+
+Two scratch scripts, not in the flow, on the final database (patch3) of 0cc6d5b's run, at 4 threads each, side by
+side; the count is the flow's own (``clock_nets_below_clock_layers``), which read 6.1 um on 4 nets there.
+
+- The four nets routed again together with the 39 signal nets that have a wire on the same layer within 0.2 um of
+  a counted piece, in one detailed route: 0 violations, 4.26 um left on 3 nets (``net20928`` cleared,
+  ``clknet_2_1__leaf_u_ingress.input_clock`` 1.02 um, ``u_tree_flops.splitter_node[25].load_clock`` 1.00 um,
+  ``clknet_1_0__leaf_clk_core`` grew to 2.24 um).
+- Each of the four nets routed again alone, one detailed route each (about 6 minutes a route):
+  ``clknet_2_1__leaf_u_ingress.input_clock`` 1.67 to 0 um, ``u_tree_flops.splitter_node[25].load_clock`` 1.13 to
+  0 um, ``clknet_1_0__leaf_clk_core`` (on the rule) 1.02 um unchanged, ``net20928`` 2.27 to 2.59 um; 3.62 um
+  left on 2 nets.
+
+The flow's rounds route all counted nets in one detailed route; routing them one at a time is a lead for the
+rounds, not tried in a full run.
