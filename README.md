@@ -6,7 +6,7 @@ The range partitioner is one block of a sort offload accelerator. It takes one 6
 
 The flow on main (0cc6d5b's flow files, with the clock stage's script written into two procs in 71fbd22, which gives the same clock-stage database) builds runs/058, one clean `make signoff` from an empty build folder beside the lock: SIGNOFF PASS with 29 checks passing, the `lock` check among them, and every own check passing but the clock wire below M6, which is 6.1 um in 4 pieces of 1.0 to 2.3 um beside clock pins, the lowest figure of any run that passes sign-off (runs/046 and runs/047: 33.3 um; release 1.0: 119.7 um). Against release 1.0 it is better in setup at every corner (+19.7 ps at SS with aging against +11.7 ps, +163.9 ps at TT, +218.7 ps at FF), in hold at every corner (+7.2 ps at FF, +14.1 at SS, +15.5 at TT), in the clock pin slew at TT (28.1 ps) and in the static drop (1.058% VDD, 1.025% VSS). It is worse in four figures, each inside its limit: port skew, 45.6 and 6.5 ps against 32.2 and 5.1 ps (limits 50 and 45.5 ps), the worst data transition, 109.1 against 107.9 ps (limit 120 ps), the worst clock-tree pin, 63.9 ps at SS and 61.6 ps at FF against 57.9 and 49.1 ps (limit 70 ps), and the workload's power, 85.84 against 85.26 mW. The clock wire below M6 is not at zero and the run is not better than release 1.0 in every figure, so no release 1.1 is made, and the hand-off views, the `--record` and `--release` runs and the integration figures were not made for runs/058. A second clean run beside it, of 3d23fa0, whose rounds that route the counted clock nets again leave the trunk rule's nets alone, also passes sign-off, with 17.8 um below M6 (runs/058).
 
-The flow of runs/058 builds on runs/054's (close clock pins taken apart in the clock stage, M7 clock guides to strap-free columns, clock cells held in the route stage; runs/052 to runs/054) and takes each of runs/054's and runs/055's misses at its cause: the free registers' tree top net back at the default width (on the trunk rule its pin stacks gave 8.3 of runs/054's 9.3 um), a BUFx12f halfway to the slow loads of a net behind a strong driver (runs/054 and runs/055 failed `electrical` on such nets), setup repaired to 15 ps in the ECO stage and 14 ps in each patch round with hold buffers not taking setup under 12 ps (runs/054 and runs/055 signed off at +9.1 and -1.4 ps at SS), the east half's net below the clk_core root on the trunk rule (its far leaf, 86 um from its BUFx24, read 74.4 ps at SS at the default width in runs/056), and an ECO step that swaps the row input line's delay cells for RVT while the row input registers stand more than 35 ps ahead of the routed mean (runs/056 failed port skew at 52.4 ps; in runs/058 they stood 29.3 ps ahead and none was swapped). Tried and not kept: both halves' nets on the rule, where the west one stepped below M6 at its leaf pins and a round that took it up tore the clk_noc north run down to M5 (runs/057), and routing the counted nets again together with the signal nets beside their pieces (runs/056).
+The flow of runs/058 builds on runs/054's (close clock pins taken apart in the clock stage, M7 clock guides to strap-free columns, clock cells held in the route stage; runs/052 to runs/054) and takes each of runs/054's and runs/055's misses at its cause: the free registers' tree top net back at the default width (on the trunk rule its pin stacks gave 8.3 of runs/054's 9.3 um), a BUFx12f halfway to the slow loads of a net behind a strong driver (runs/054 and runs/055 failed `electrical` on such nets), setup repaired to 15 ps in the ECO stage and 14 ps in each patch round with hold buffers not taking setup under 12 ps (runs/054 and runs/055 signed off at +9.1 and -1.4 ps at SS), the east half's net below the clk_core root on the trunk rule (its far leaf, 86 um from its BUFx24, read 74.4 ps at SS at the default width in runs/056), and an ECO step that swaps the row input line's delay cells for RVT while the row input registers stand more than 35 ps ahead of the routed mean (runs/056 failed port skew at 52.4 ps; in runs/058 they stood 29.3 ps ahead and none was swapped). Tried and not kept: both halves' nets on the rule, where the west one stepped below M6 at its leaf pins and a round that took it up tore the clk_noc north run down to M5 (runs/057), and routing the counted nets again together with the signal nets beside their pieces (runs/056; on runs/058's final database it left 4.3 of 6.1 um). On runs/058's final database, routing each counted net again alone, one detailed route each, cleared two of the four nets and left 3.6 um (runs/058); the flow's rounds route them in one detailed route, and the one-at-a-time rounds have not been tried in a full run.
 
 Release 1.0's setup is +11.7 ps at SS with OCV and aging, and its hold is +4.5 ps at FF and +6.1 ps at SS. No data or clock pin exceeds 120 ps (worst 107.9 ps at SS). Port skew is 32.2 ps on clk_core and 5.1 ps on clk_noc, the static drop is 1.10%, and the workload draws 85.3 mW. Every own check passes but one: 119.7 um of the clock wire above the leaves lies below M6. The clock-tree pin slew passes (57.9 ps at SS against 70), as do the SLVT share (0%), the four-state simulations of RTL and netlist and the scan shift through the 12 chains.
 
