@@ -29,7 +29,9 @@ foreach folder [lsort -unique $liberty_folders] {
 }
 
 # A family with no slow or fast view (the fakeram and fakeregfile macros) is timed by its typical view at every
-# corner, so its cells get 10% early and late, with the aging on top.
+# corner, so its cells get 10% early and late on their arcs, with the aging on top, and their setup and hold
+# checks get 10% more, with the aging on top of the setup: 57.2 ps of setup and 55.0 ps of hold for the
+# macros' 50 ps. A -cell_delay derate scales arcs only; the checks need -cell_check.
 set typical_cells {}
 foreach library [get_libs *] {
     if {![dict exists $corner_views [grade_family [get_property $library name]]]} {
@@ -39,6 +41,8 @@ foreach library [get_libs *] {
 if {[llength $typical_cells]} {
     set_timing_derate -early -cell_delay 0.90 $typical_cells
     set_timing_derate -late -cell_delay [format %.3f [expr {1.10 * $aging_late}]] $typical_cells
+    set_timing_derate -early -cell_check 1.10 $typical_cells
+    set_timing_derate -late -cell_check [format %.3f [expr {1.10 * $aging_late}]] $typical_cells
 }
 
 # transition limits

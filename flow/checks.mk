@@ -15,10 +15,10 @@ CHECK_MACROS := $(wildcard models/fake*.sv)
 GRADE_DIR := $(BUILD)/grade
 
 .DELETE_ON_ERROR:
-.PHONY: own-checks check-vt check-clock-slew check-clock-layers clock-layer-pieces clock-picture grade-report xcheck \
+.PHONY: own-checks check-vt check-clock-slew check-macro-checks check-clock-layers clock-layer-pieces clock-picture grade-report xcheck \
     xcheck-rtl xcheck-netlist scan-shift check-selftest hold-buffers integration-figures
 
-own-checks: check-vt check-clock-slew check-clock-layers clock-layer-pieces grade-report xcheck-rtl xcheck-netlist \
+own-checks: check-vt check-clock-slew check-macro-checks check-clock-layers clock-layer-pieces grade-report xcheck-rtl xcheck-netlist \
     scan-shift
 
 # Run an OpenROAD script with its log in the second argument, then show the script's own lines and the errors.
@@ -46,6 +46,16 @@ $(CLOCK_SLEW_RUNS): clock-slew-%: $(CHECK_ODB) $(CHECK_SPEF) $(CHECK_SDC) $(CHEC
 	@mkdir -p $(CHECKS)/clock_slew
 	@DATABASE=$(CHECK_ODB) SPEF=$(CHECK_SPEF) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	    $(call check_openroad,scripts/check_clock_slew.tcl,$(CHECKS)/clock_slew/$*.log)
+
+# setup and hold times at the macros' inputs, read back from the timer at SS and FF in each mode
+MACRO_CHECK_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,macro-checks-$(mode)-$(corner)))
+.PHONY: $(MACRO_CHECK_RUNS)
+check-macro-checks: $(MACRO_CHECK_RUNS)
+
+$(MACRO_CHECK_RUNS): macro-checks-%: $(CHECK_ODB) $(CHECK_SPEF) $(CHECK_SDC) $(CHECK_SESSION) scripts/check_macro_checks.tcl
+	@mkdir -p $(CHECKS)/macro_checks
+	@DATABASE=$(CHECK_ODB) SPEF=$(CHECK_SPEF) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	    $(call check_openroad,scripts/check_macro_checks.tcl,$(CHECKS)/macro_checks/$*.log)
 
 # The figure and the net names are written even when the check fails, because the grade report and the picture
 # show them either way.
@@ -189,6 +199,10 @@ $(SELFTEST)/bare/clock_case.odb: tests/cases/clock_tree_case.tcl tests/cases/clo
 	@mkdir -p $(SELFTEST)
 	CASE_DIR=$(SELFTEST)/bare CASE_TREE=0 CASE_GATE=0 $(CHECK_OPENROAD) tests/cases/clock_tree_case.tcl > $(SELFTEST)/bare.log 2>&1
 
+$(SELFTEST)/macro/macro_case.odb: tests/cases/macro_check_case.tcl
+	@mkdir -p $(SELFTEST)
+	CASE_DIR=$(SELFTEST)/macro $(CHECK_OPENROAD) tests/cases/macro_check_case.tcl > $(SELFTEST)/macro.log 2>&1
+
 $(SELFTEST)/vt/vt_case.odb: tests/cases/vt_case.tcl tests/cases/vt_slvt_heavy.v
 	@mkdir -p $(SELFTEST)
 	CASE_DIR=$(SELFTEST)/vt $(CHECK_OPENROAD) tests/cases/vt_case.tcl > $(SELFTEST)/vt.log 2>&1
@@ -205,7 +219,7 @@ $(SELFTEST)/grade/%.txt: $(SELFTEST)/upper/clock_case.odb $(CHECK_SESSION) scrip
 	    $(call check_openroad,scripts/grade_timing.tcl,$(SELFTEST)/grade/$*.log)
 
 check-selftest: $(SELFTEST)/upper/clock_case.odb $(SELFTEST)/lower/clock_case.odb $(SELFTEST)/bare/clock_case.odb \
-    $(SELFTEST)/vt/vt_case.odb $(CHECKS)/cells/models.f $(CASE_GRADE_RESULTS)
+    $(SELFTEST)/vt/vt_case.odb $(SELFTEST)/macro/macro_case.odb $(CHECKS)/cells/models.f $(CASE_GRADE_RESULTS)
 	@mkdir -p $(SELFTEST)/grade_missing $(SELFTEST)/grade_no_hold
 	@cp $(CASE_GRADE_RESULTS) $(SELFTEST)/grade_no_hold/
 	@cp tests/cases/grade_result_no_hold.txt $(SELFTEST)/grade_no_hold/func_SS_aging1.txt
@@ -215,6 +229,10 @@ check-selftest: $(SELFTEST)/upper/clock_case.odb $(SELFTEST)/lower/clock_case.od
 	$(call expect_pass,clock_slew_tree,$(call CASE_SESSION,upper) CORNER=SS $(CHECK_OPENROAD) scripts/check_clock_slew.tcl,^pass)
 	$(call expect_failure,clock_slew_no_tree,$(call CASE_SESSION,lower) CORNER=SS $(CHECK_OPENROAD) scripts/check_clock_slew.tcl,clock pins over 70)
 	$(call expect_failure,clock_slew_unrouted,SDC=tests/cases/clock_tree_case.sdc SCRATCH_DIR=$(SELFTEST)/vt DATABASE=$(SELFTEST)/vt/vt_case.odb $(CHECK_OPENROAD) scripts/check_clock_slew.tcl,no routed net)
+	$(call expect_pass,macro_checks_SS,DATABASE=$(SELFTEST)/macro/macro_case.odb SDC=tests/cases/macro_check_case.sdc SPEF=none SCRATCH_DIR=$(SELFTEST)/macro CORNER=SS $(CHECK_OPENROAD) scripts/check_macro_checks.tcl,^pass)
+	$(call expect_pass,macro_checks_FF,DATABASE=$(SELFTEST)/macro/macro_case.odb SDC=tests/cases/macro_check_case.sdc SPEF=none SCRATCH_DIR=$(SELFTEST)/macro CORNER=FF $(CHECK_OPENROAD) scripts/check_macro_checks.tcl,^pass)
+	$(call expect_failure,macro_checks_underated,DATABASE=$(SELFTEST)/macro/macro_case.odb SDC=tests/cases/macro_check_underated.sdc SPEF=none SCRATCH_DIR=$(SELFTEST)/macro CORNER=SS $(CHECK_OPENROAD) scripts/check_macro_checks.tcl,^FAIL  func SS: setup time 50.00 ps)
+	$(call expect_failure,macro_checks_no_macro,DATABASE=$(SELFTEST)/vt/vt_case.odb SDC=tests/cases/clock_tree_case.sdc SPEF=none SCRATCH_DIR=$(SELFTEST)/vt CORNER=SS $(CHECK_OPENROAD) scripts/check_macro_checks.tcl,^FAIL  func SS: no macro)
 	$(call expect_pass,clock_layers_upper,$(call CASE_SESSION,upper) $(CHECK_OPENROAD) scripts/check_clock_layers.tcl,^pass)
 	$(call expect_failure,clock_layers_lower,$(call CASE_SESSION,lower) $(CHECK_OPENROAD) scripts/check_clock_layers.tcl,lies below M6)
 	$(call expect_pass,clock_pieces_lower,DATABASE=$(SELFTEST)/lower/clock_case.odb NETS_RESULT=$(SELFTEST)/lower/clock_nets_above_leaves.txt LAYERS_RESULT=$(SELFTEST)/lower/clock_layers.txt PIECES_RESULT=$(SELFTEST)/lower/clock_layer_pieces.txt $(CHECK_OPENROAD) scripts/clock_layer_pieces.tcl,^pieces written)
