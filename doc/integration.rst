@@ -242,7 +242,7 @@ Each reset is asynchronous at its pin and passes through a two-flop synchronizer
    * - ``rst_core_n``
      - 4 clk_core edges
      - ``s_row_tready``, ``s_page_ready``, ``m_wr_valid`` and ``m_desc_valid`` low from the second edge after the fall
-     - ``s_row_tready`` and ``s_page_ready`` high by the fourth edge after the rise
+     - ``s_row_tready`` and ``s_page_ready`` high from the third edge after the rise
    * - ``rst_noc_n``
      - 4 clk_noc edges
      - ``noc_rd_out`` zero from the third edge after the fall

@@ -200,12 +200,12 @@ Descriptors
    * - [5:0]
      - rows in the page minus one
 
-Descriptors leave in the order in which their pages were closed. A descriptor is shown on ``m_desc_valid`` only after the write of its page's last row has been accepted on ``m_wr``, so a consumer that reads a page on its descriptor finds every row written. The descriptor queue holds four entries.
+Descriptors leave in the order in which their pages were closed. A descriptor is shown on ``m_desc_valid`` from the edge at which it is at the head of the queue and the write of its page's last row has been accepted on ``m_wr``, so a consumer that reads a page on its descriptor finds every row written. The descriptor queue holds four entries.
 
 Free pages
 ----------
 
-Free pages are accepted on ``s_page`` into a queue of four entries and used in the order in which they arrived, both by page closes and by flushes. ``s_page_ready`` is high while the queue has a free entry and the clk_core domain is out of reset. Pages in the queue are dropped by a core reset.
+Free pages are accepted on ``s_page`` into a queue of four entries and used in the order in which they arrived, both by page closes and by flushes. ``s_page_ready`` is high while the queue has a free entry, from the third clk_core edge after ``rst_core_n`` rises. Pages in the queue are dropped by a core reset. A row waits while the queue holds fewer than two pages, and a flush while it is empty, even where no page is closed, so a source that offers pages only as this block's descriptors are accepted must hold at least three pages beyond the buckets' open pages.
 
 Ordering where requests meet
 ----------------------------
@@ -240,7 +240,7 @@ Throughput and back-pressure
 
 With ``m_wr_ready``, ``m_desc_ready`` and free pages always available, one beat is accepted on ``s_row`` in every cycle, for any key distribution, including every row to one bucket. ``s_row_tready`` falls only for back-pressure, a flush or a reset.
 
-Back-pressure from ``m_wr_ready`` is absorbed by a three-entry output buffer and stops the whole pipeline one cycle later, so ``m_wr_valid`` may be high, and rows may arrive at the output, while ``m_wr_ready`` is low. A receiver may wait for ``m_wr_valid`` or ``m_desc_valid`` before it raises its ready. The pipeline also stops while the descriptor queue has fewer than two free entries, and while it holds at least one row and the free-page queue has fewer than two pages, because any row can close a page. With no row in the pipeline, configuration beats other than a flush are accepted with an empty free-page queue.
+Back-pressure from ``m_wr_ready`` is absorbed by a three-entry output buffer and stops the whole pipeline one cycle later, so ``m_wr_valid`` may be high, and rows may arrive at the output, while ``m_wr_ready`` is low. The receiver of each channel may wait for that channel's valid before it raises its ready. The pipeline also stops while the descriptor queue has fewer than two free entries, and while it holds at least one row and the free-page queue has fewer than two pages, because any row can close a page. With no row in the pipeline, configuration beats other than a flush are accepted with an empty free-page queue.
 
 The hold acts with one cycle of delay. Cycle *n* is the time between edges *n* and *n* + 1. The pipeline moves at edge *n* + 1 unless it is held in cycle *n*, and it is held in cycle *n* + 1 when one of these is true in cycle *n*:
 
@@ -248,7 +248,7 @@ The hold acts with one cycle of delay. Cycle *n* is the time between edges *n* a
 - the descriptor queue has fewer than two free entries,
 - the output buffer holds two or more writes.
 
-A row is in the pipeline from the edge that accepts it until it enters the output buffer, at the ninth moving edge after its acceptance. A row that closes a page takes the oldest free page at the eighth moving edge after its acceptance, and a page accepted at edge *n* is in the queue from cycle *n*. Outside a flush and a reset, ``s_row_tready`` is high in exactly the cycles in which the pipeline is not held, and ``s_page_ready`` is high in exactly the cycles in which the free-page queue holds fewer than four pages.
+A row is in the pipeline from the edge that accepts it until it enters the output buffer, at the ninth moving edge after its acceptance. A row that closes a page takes the oldest free page at the eighth moving edge after its acceptance, and its descriptor takes an entry of the descriptor queue at the ninth, as the row enters the output buffer. A flush's descriptor takes its entry at the edge at which the walk closes its page, and an entry is freed at the edge that accepts its descriptor on ``m_desc``. A page accepted at edge *n* is in the queue from cycle *n*. Outside a flush and a reset, ``s_row_tready`` is high in exactly the cycles in which the pipeline is not held, and ``s_page_ready`` is high in exactly the cycles in which the free-page queue holds fewer than four pages.
 
 The latency of a row is the number of clk_core edges after the edge that accepts it on ``s_row``, up to and including the edge that accepts its write on ``m_wr``. Without back-pressure it is 10 cycles, and at most 18.
 
@@ -278,7 +278,7 @@ Each reset is asynchronous at its port and synchronized inside its own domain, a
 
 The minimum length is counted in rising edges of the domain's clock while the reset is low, with the clock running. Two edges pass through the synchronizer and one clears every register. The fourth is margin for a reset that falls close to an edge.
 
-The domain leaves reset at the second edge after its reset port rises. ``s_row_tready`` and ``s_page_ready`` rise no later than the fourth clk_core edge after ``rst_core_n`` rises, and a transfer offered in the first cycle after that is accepted. A core reset in mid-traffic drops every row, count row and descriptor not yet accepted at the ports. The crossing bus keeps running through a core reset, and the row pipeline through a bus reset.
+The domain leaves reset at the second edge after its reset port rises. ``s_row_tready`` and ``s_page_ready`` rise at the third clk_core edge after ``rst_core_n`` rises, one edge after the domain leaves reset, and a transfer offered in the cycle after that edge is accepted. A core reset in mid-traffic drops every row, count row and descriptor not yet accepted at the ports. The crossing bus keeps running through a core reset, and the row pipeline through a bus reset.
 
 Test mode
 ---------

@@ -94,7 +94,7 @@ Bucket state
 
 Each bucket has 64 bits of state (page 26, slot 6, count 32). Buckets 2\ *k* and 2\ *k* + 1 are word *k* of the even and the odd state SRAM. A row reads its state at edge 7 and writes the updated state at edge 8, so the update takes one cycle. A read of a word that is written at the same edge returns the old word, so the read is checked against every state write that the macro has not yet made visible, and the newest matching write is forwarded. Rows, first-page beats and the flush walk all write state through the same port and are all checked.
 
-When the row fills slot 63, its page closes. The descriptor is queued with a mark, and the row carries a closing flag to the output. The descriptor is released to ``m_desc_valid`` only when that row's write is accepted, so a consumer never sees a descriptor before the page's last row. The bucket takes the head of the free-page queue as its new page in the same cycle.
+When the row fills slot 63, its page closes. The descriptor is queued with a mark, and the row carries a closing flag to the output. The descriptor is released to ``m_desc_valid`` only when that row's write is accepted, so a consumer never sees a descriptor before the page's last row. The bucket takes the head of the free-page queue as its new page at edge 8, and the descriptor enters the queue at edge 9, as the row enters E1.
 
 Hold
 ~~~~
