@@ -471,7 +471,7 @@ proc size_clock_drivers {clock_sizes sizing_target} {
     foreach port {clk_core clk_noc} {
         lappend clock_nets {*}[clock_tree_nets [[[ord::get_db_block] findBTerm $port] getNet]]
     }
-    set resized 0
+    set resized {}
     for {set round 0} {$round < 4} {incr round} {
         set changed 0
         foreach net $clock_nets {
@@ -486,7 +486,7 @@ proc size_clock_drivers {clock_sizes sizing_target} {
             set index [lsearch $clock_sizes $size]
             if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
                 replace_cell [$inst getName] [lindex $clock_sizes [expr {$index + 1}]]_$suffix
-                incr resized
+                lappend resized $inst
                 set changed 1
             }
         }
@@ -495,9 +495,9 @@ proc size_clock_drivers {clock_sizes sizing_target} {
         }
         estimate_parasitics -placement
     }
-    return $resized
+    return [lsort -unique $resized]
 }
-puts "clock drivers resized: [size_clock_drivers $clock_sizes $sizing_target]"
+puts "clock drivers resized: [llength [size_clock_drivers $clock_sizes $sizing_target]]"
 
 set clock_net [[$block findBTerm clk_core] getNet]
 set target 0.0
@@ -752,7 +752,19 @@ for {set round 1} {1} {incr round} {
     puts "clock cells moved back: [llength [send_back_far_moves $homes]]"
 }
 estimate_parasitics -placement
-puts "clock drivers resized after the moves: [size_clock_drivers $clock_sizes $sizing_target]"
+# A driver resized in place grows to the right and can overlap its neighbour, which the later legalizations, holding
+# the clock cells, would keep: each resized driver is legalized with every other cell held.
+set resized [size_clock_drivers $clock_sizes $sizing_target]
+puts "clock drivers resized after the moves: [llength $resized]"
+if {[llength $resized]} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $resized $inst] < 0} {
+            lappend held $inst
+        }
+    }
+    legalize_around $held
+}
 estimate_parasitics -placement
 
 # clock cells of one net not 1 to 4.5 um apart
