@@ -290,14 +290,14 @@ Signals are routed on M2 to M7, and runs/042 has no wire on M1. The clock trees 
 Grade set-up
 ------------
 
-The block was closed at SS, 0.63 V, 100 C with the grade set-up of the specification: 5% on-chip variation early and late on cells and nets, a late aging derate of 1.04 on every cell (1.092 together), 10% early and late on the SRAM arcs with the aging on top (1.144 late), 120 ps maximum transition on data and 70 ps on clock pins. Hold was closed at SS, TT and FF with the same set-up.
+The block was closed at SS, 0.63 V, 100 C with the grade set-up of the specification: 5% on-chip variation early and late on cells and nets, a late aging derate of 1.04 on every cell (1.092 together), 10% early and late on the SRAM arcs with the aging on top (1.144 late), 10% more on the SRAMs' setup checks with the aging on top (1.144) and on their hold checks (1.10), which makes their 50 ps checks 57.2 ps of setup and 55.0 ps of hold, 120 ps maximum transition on data and 70 ps on clock pins. Hold was closed at SS, TT and FF with the same set-up.
 
 The timing models carry these derates inside their arcs, the SS model with the aging and the TT and FF models without it. The integrating level must not derate the block's models again, and it must add the derates of its own cells and nets, its clock uncertainty, its drivers and loads on the block's pins, and the wires between the block and its neighbours. The block's own hold closure at TT and FF included the aging, but the TT and FF models leave it out. Their hold constraints are therefore smaller than the block's own closure by the aging on the capture clock, and a chip that closes hold with aging at those corners must add that margin at the block's inputs.
 
 Estimates
 ---------
 
-The kit ships the SRAM macros with a typical view only, which every corner reads with a 10% derate. Every figure that passes through an SRAM arc is therefore an estimate. These are the SRAM input and output arcs inside the timing models, the slack of paths from and to the row buffer, tree and state memories, and the macros' power behind the static drop. The register-to-port figures of the other interfaces rest on the kit's corner views.
+The kit ships the SRAM macros with a typical view only, which every corner reads with a 10% derate on its arcs and checks. Every figure that passes through an SRAM arc is therefore an estimate. These are the SRAM input and output arcs inside the timing models, the slack of paths from and to the row buffer, tree and state memories, and the macros' power behind the static drop. The register-to-port figures of the other interfaces rest on the kit's corner views.
 
 Test
 ----

@@ -298,7 +298,7 @@ The level and state macros stand 0.96 um from the row buffer. Where they abutted
 Timing budgets
 --------------
 
-At 1000 ps with 30 ps of setup uncertainty, a register-to-register path has 970 ps, less the flop's setup. The late derate is 1.092 on every cell and 1.05 on nets, and 1.144 on the SRAM arcs, which have only a typical view. A macro's clock-to-output of 218 ps in its view is 249 ps after the derate, and its 50 ps setup becomes 57 ps. A memory level therefore has about 660 ps for the wire from the macro, the 64-bit compare and the next address.
+At 1000 ps with 30 ps of setup uncertainty, a register-to-register path has 970 ps, less the flop's setup. The late derate is 1.092 on every cell and 1.05 on nets, and 1.144 on the SRAM arcs, which have only a typical view. The macros' setup and hold checks get the same 10%, with the aging on the setup. A macro's clock-to-output of 218 ps in its view is 249 ps after the derate, its 50 ps setup becomes 57.2 ps and its 50 ps hold 55.0 ps. A memory level therefore has about 660 ps for the wire from the macro, the 64-bit compare and the next address.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,8 @@
-# The setup and hold times that the timer applies at each macro's inputs, read back from its path reports, against
-# the specification's figures (Timing budgets): the typical-only macros' 50 ps checks with the grade set-up's 10%,
-# and the 4% aging on top of the setup, at every corner.
 source flow/setup.tcl
 source scripts/timing_session.tcl
 open_timing_session
 
+# the typical-only macros' 50 ps checks with the grade set-up, at every corner
 set expected [dict create setup 57.2 hold 55.0]
 set tolerance 0.05
 
