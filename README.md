@@ -93,7 +93,7 @@ Other targets:
 | `make views` | hand-off views from the final database: GDS, abstract LEF, netlist, SPEF, SDC and a timing model for each of SS, TT and FF |
 | `make check-views`, `make views-selftest` | read-back of the views: LEF pins and obstructions against the final database, each SDC in a fresh session, the SS model against the flat block with the grade set-up (passes on runs/041's database); and each of these on good and faulty inputs |
 | `make integration-figures` | the layout figures of the integration notes from the final database: pins by interface, edge and layer, the clock port nets, the insertion delay at SS, TT and FF (each corner in a session of its own) and the port registers' spread at SS |
-| `make own-checks` | the project's own checks on the final database: SLVT share, clock-pin slew at every corner and mode, clock wire below M6, grade report, four-state and scan shift simulations |
+| `make own-checks` | the project's own checks on the final database: SLVT share, clock-pin slew at every corner and mode, the setup and hold times at the macros' inputs at SS and FF in both modes (57.2 and 55.0 ps), clock wire below M6, grade report, four-state and scan shift simulations |
 | `make signoff` | the whole flow from a clean checkout to GDS, the `signoff` command and the own checks |
 | `make -f flow/checks.mk check-selftest` | each own check on a good and a bad input |
 
