@@ -502,59 +502,73 @@ puts "clock drivers resized: [llength [size_clock_drivers $clock_sizes $sizing_t
 # overloaded drivers split
 # A driver of the largest size whose loads still see more than the target gets a copy on the same net above, which
 # takes the half of the loads beyond the median along the net's longer spread. The buffer manager's stage clock
-# BUFx24 drove 16 BUFx12f over 35 um at 61.9 ps in this estimate and 83.5 ps routed (runs/059). The clk_noc trunk
-# and the nets on the trunk rule are left as they are.
-set largest_size [lindex $clock_sizes end]
-set split_drivers {}
-foreach port {clk_core clk_noc} {
-    foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
-            continue
-        }
-        set inst [$driver getInst]
-        if {[string match clk_noc_* [$inst getName]] || ![string match ${largest_size}_* [[$inst getMaster] getName]]} {
-            continue
-        }
-        if {[worst_load_slew $net] > $sizing_target} {
-            lappend split_drivers $inst
-        }
-    }
-}
-foreach inst $split_drivers {
-    set net [[$inst findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+# BUFx24 drove 16 BUFx12f over 35 um at 61.9 ps in this estimate after the moves below and 83.5 ps routed
+# (runs/059), so the split is made before the balance and again after the clock cells have moved. The clk_noc trunk and the nets
+# on the trunk rule are left as they are. Returns the drivers and their copies.
+proc split_overloaded_drivers {clock_sizes sizing_target} {
+    set block [ord::get_db_block]
+    set largest_size [lindex $clock_sizes end]
+    set split_drivers {}
+    foreach port {clk_core clk_noc} {
+        foreach net [clock_tree_nets [[$block findBTerm $port] getNet]] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[string match clk_noc_* [$inst getName]] || ![string match ${largest_size}_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {[worst_load_slew $net] > $sizing_target} {
+                lappend split_drivers $inst
+            }
         }
     }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set loads [lsort -integer -index $axis $loads]
-    set half [expr {[llength $loads] / 2}]
-    set near [lrange $loads 0 [expr {$half - 1}]]
-    set far [lrange $loads $half end]
-    set copy [place_new_buffer [$inst getName]_split [[$inst getMaster] getName] \
-        [mean [lmap load $far {lindex $load 1}]] [mean [lmap load $far {lindex $load 2}]]]
-    $inst setLocation [expr {round([mean [lmap load $near {lindex $load 1}]])}] \
-        [expr {round([mean [lmap load $near {lindex $load 2}]])}]
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    set far_net [odb::dbNet_create $block [$net getName]_split]
-    $far_net setSigType CLOCK
-    [$copy findITerm Y] connect $far_net
-    foreach load $far {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $far_net
+    set split_cells {}
+    foreach inst $split_drivers {
+        set net [[$inst findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+            }
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set half [expr {[llength $loads] / 2}]
+        set near [lrange $loads 0 [expr {$half - 1}]]
+        set far [lrange $loads $half end]
+        set name [$inst getName]_split
+        while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+            append name _1
+        }
+        set copy [place_new_buffer $name [[$inst getMaster] getName] \
+            [mean [lmap load $far {lindex $load 1}]] [mean [lmap load $far {lindex $load 2}]]]
+        $inst setLocation [expr {round([mean [lmap load $near {lindex $load 1}]])}] \
+            [expr {round([mean [lmap load $near {lindex $load 2}]])}]
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        set far_net [odb::dbNet_create $block ${name}_net]
+        $far_net setSigType CLOCK
+        [$copy findITerm Y] connect $far_net
+        foreach load $far {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        lappend split_cells $inst $copy
+        puts [format "clock driver split: %s, %d and %d loads" [$inst getName] [llength $near] [llength $far]]
     }
-    puts [format "clock driver split: %s, %d and %d loads" [$inst getName] [llength $near] [llength $far]]
+    if {[llength $split_drivers]} {
+        estimate_parasitics -placement
+        set resized [size_clock_drivers $clock_sizes $sizing_target]
+        puts "clock drivers resized after the splits: [llength $resized]"
+        lappend split_cells {*}$resized
+    }
+    return [lsort -unique $split_cells]
 }
-if {[llength $split_drivers]} {
-    estimate_parasitics -placement
-    puts "clock drivers resized after the splits: [llength [size_clock_drivers $clock_sizes $sizing_target]]"
-}
+split_overloaded_drivers $clock_sizes $sizing_target
 
 set clock_net [[$block findBTerm clk_core] getNet]
 set target 0.0
@@ -982,6 +996,17 @@ proc separate_close_clock_pins {rounds} {
 }
 separate_close_clock_pins 3
 estimate_parasitics -placement
+set split_cells [split_overloaded_drivers $clock_sizes $sizing_target]
+if {[llength $split_cells]} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $split_cells $inst] < 0} {
+            lappend held $inst
+        }
+    }
+    legalize_around $held
+    estimate_parasitics -placement
+}
 
 # Electrical repair sees the test inputs free, so that scan_mode, held by case analysis, also gets its buffers
 # to the clock gates.
