@@ -327,7 +327,7 @@ At 1000 ps with 30 ps of setup uncertainty, a register-to-register path has 970 
 
 Port delays count from the mean clock arrival at the registers. Every output is driven by a register, and every input enters a register through no more than a small amount of logic.
 
-After routing, setup is repaired to 15 ps at SS in the ECO stage and to 14 ps at SS in each of the three patch rounds, each on its own extracted wires, and the hold repairs may not take setup below 12 ps. Repaired to 0 ps in the ECO stage, whose route of the whole block follows the repair, the budget from ``m_desc_ready`` into the descriptor queue signed off at +9.1 ps (runs/054) and -1.4 ps (runs/055) at SS with the aging derate; its path has about 520 ps of logic, through two gates of fanout 24.
+After routing, setup is repaired to 15 ps at SS in the ECO stage and to 14 ps at SS in each of the three patch rounds, each on its own extracted wires, and the hold repairs may not take setup below 12 ps. The margins cover the route that follows each repair, which repaired to 0 ps left -1.4 ps at SS (runs/055). In runs/060 the worst setup slack at SS with the aging derate is +25.1 ps, into the level 5 macro's 57.2 ps setup check, and the worst hold slack +8.3 ps at FF, into a row buffer macro's 55.0 ps hold check.
 
 The register group of a port is kept within 30 ps of the mean arrival.
 

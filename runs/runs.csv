@@ -61,3 +61,4 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 057,2026-12-28,route (clean runs of f799354 and 2599462; f10cf41 stopped in its route stage),clean clones,-2.4,,-4.2,,0,,,,"f799354: the round took the trunk rule's nets and cleared the trunk's step, 8.5 um below M6 on 4 nets after the route stage; 2599462: both nets below the clk_core root on the rule, the west one 4.48 um below M6 at its leaf pins, and the round that took it up tore up the clk_noc north run and laid 89.1 um of it on M5 (111.6 um after the route stage); an aim of 15 ps gave the row input line's 9 delay cells again"
 058,2026-12-28,signoff (clean runs of 0cc6d5b and 3d23fa0 side by side),clean clones,19.7,,7.2,0,0,6466.5,,4614,"both SIGNOFF PASS, 29 checks pass; 0cc6d5b (main's flow): setup +19.7 / +163.9 / +218.7 ps, hold +7.2 / +14.1 / +15.5 ps, port skew 45.6 ps, data transition 109.1 ps, worst clock-tree pin 63.9 ps, 85.84 mW, clock wire below M6 6.1 um in 4 pieces; 3d23fa0 (rounds leave the rule's nets alone): setup +21.2 ps, clock wire 17.8 um; better than release 1.0 in setup and hold, worse in port skew, data transition, clock-tree pin and power, so not released"
 059,2026-12-28,signoff (clean run of 15e80d5; a run of 838ed3c continued at 15e80d5 from the clock stage beside it),clean clone,15.5,,7.7,0,0,6369.9,58.8,3989,"SIGNOFF PASS, 29 checks pass, with the macro checks derated (57.2 ps setup, 55.0 ps hold); both runs gave the same databases at every stage; own checks: clock-tree pin 83.5 ps at SS (13 pins over 70, the buffer manager stage clock BUFx24 into 16 BUFx12f), clock wire below M6 49.2 um (33.0 um on the east half net beside an M7 strap pair); port skew 26.8 / 6.3 ps, data transition 109.9 ps, 85.30 mW"
+060,2026-12-28,signoff (clean run of f743ed8; a second run of f743ed8 from runs/059's placement beside it),clean clone,25.1,,8.3,0,0,6364.7,58.8,3962,"both SIGNOFF PASS, 29 checks pass, with the same figures; overloaded largest-size clock drivers split (4 before the balance, 2 after the moves); own checks: clock-tree pin 71.5 and 70.8 ps at SS behind splitter node 4's split pair (FF 50.8 ps), clock wire below M6 15.1 um in 5 pieces; port skew 33.9 / 8.8 ps, data transition 107.9 ps, 85.27 mW"
