@@ -823,19 +823,24 @@ for {set round 1} {1} {incr round} {
     puts "clock cells moved back: [llength [send_back_far_moves $homes]]"
 }
 estimate_parasitics -placement
-# A driver resized in place grows to the right and can overlap its neighbour, which the later legalizations, holding
-# the clock cells, would keep: each resized driver is legalized with every other cell held.
-set resized [size_clock_drivers $clock_sizes $sizing_target]
-puts "clock drivers resized after the moves: [llength $resized]"
-if {[llength $resized]} {
+# the given cells legalized with every other cell held
+proc legalize_alone {cells} {
+    if {![llength $cells]} {
+        return
+    }
     set held {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $resized $inst] < 0} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $cells $inst] < 0} {
             lappend held $inst
         }
     }
     legalize_around $held
 }
+# A driver resized in place grows to the right and can overlap its neighbour, which the later legalizations, holding
+# the clock cells, would keep: each resized driver is legalized with every other cell held.
+set resized [size_clock_drivers $clock_sizes $sizing_target]
+puts "clock drivers resized after the moves: [llength $resized]"
+legalize_alone $resized
 estimate_parasitics -placement
 
 # clock cells of one net not 1 to 4.5 um apart
@@ -998,13 +1003,7 @@ separate_close_clock_pins 3
 estimate_parasitics -placement
 set split_cells [split_overloaded_drivers $clock_sizes $sizing_target]
 if {[llength $split_cells]} {
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $split_cells $inst] < 0} {
-            lappend held $inst
-        }
-    }
-    legalize_around $held
+    legalize_alone $split_cells
     estimate_parasitics -placement
 }
 
