@@ -17,6 +17,9 @@ folder with ``build/`` a link to a folder under /var/cache:
   folder (their inputs are unchanged, so make started at the clock stage);
 - /work/rel29, one clean run from an empty build folder.
 
+Main's flow is f743ed8's with the clock stage's two new legalizations written as one proc (3815add); on this
+placement its clock stage gives the same database (sha256 b5361369b4624f0f).
+
 Both give SIGNOFF PASS with the same figures (setup, hold, port skew, transitions, power, drop, cells and wire
 length as the sign-off reports them). Their clock stage databases are equal (sha256 b5361369b4624f0f); the route
 and later databases differ in bytes (final: ec9d2f3b2e56e9e2 and 30be7c9c18a1b0f2), which was not traced. The

@@ -2,7 +2,7 @@
 
 The range partitioner is one block of a sort offload accelerator. It takes one 64-byte row per cycle at 1.0 GHz on an AXI4-Stream, finds each row's bucket in a 256-bucket splitter tree on a 64-bit key, and writes the row into its bucket's open 4 KB page, posting a descriptor for each closed page. A 576-bit read-return bus on a second clock passes through it from north to south. The block is one flat level on ASAP7 with nine SRAM macros, closed at SS, 0.63 V, 100 C with 5% OCV, a 4% end-of-life aging derate, and 10% on the SRAMs' typical-only arcs and setup and hold checks.
 
-**Status: runs/060 passes the `signoff` command, but the block is not signed off against every target of the specification,** because two of the project's own checks fail: two clock-tree pins read 71.5 and 70.8 ps at SS against 70 ps, and 15.1 um of clock wire above the leaves lies below M6. runs/060 is one clean `make signoff` of commit f743ed8 from an empty build folder: SIGNOFF PASS with 29 checks passing, the `lock` check among them, with the SRAMs' setup and hold checks derated (57.2 ps setup, 55.0 ps hold). No `--record` or `--release` run was made for it, so `runs/signoff.csv` still holds release 1.0's figures, which the `record` check compares within 2%.
+**Status: runs/060 passes the `signoff` command, but the block is not signed off against every target of the specification,** because two of the project's own checks fail: two clock-tree pins read 71.5 and 70.8 ps at SS against 70 ps, and 15.1 um of clock wire above the leaves lies below M6. runs/060 is one clean `make signoff` of commit f743ed8 from an empty build folder: SIGNOFF PASS with 29 checks passing, the `lock` check among them, with the SRAMs' setup and hold checks derated (57.2 ps setup, 55.0 ps hold). Main's flow is f743ed8's with two legalizations of the clock stage written as one proc (3815add), which gives the same clock-stage database on that placement. No `--record` or `--release` run was made for it, so `runs/signoff.csv` still holds release 1.0's figures, which the `record` check compares within 2%.
 
 ![routed block of runs/060, cells by unit, filler cells left out](doc/images/runs060_routed.png)
 
