@@ -23,7 +23,8 @@ placement its clock stage gives the same database (sha256 b5361369b4624f0f).
 Both give SIGNOFF PASS with the same figures (setup, hold, port skew, transitions, power, drop, cells and wire
 length as the sign-off reports them). Their clock stage databases are equal (sha256 b5361369b4624f0f); the route
 and later databases differ in bytes (final: ec9d2f3b2e56e9e2 and 30be7c9c18a1b0f2), which was not traced. The
-own checks, views and integration figures below were made on /work/s16cts, which finished first.
+own checks of both give the same results; the views and integration figures were made on /work/s16cts, which
+finished first.
 On runs/059's placement the clock stage split 4 drivers before the balance
 (``clkbuf_0_clk_core_regs`` and those of splitter nodes 4, 5 and 18) and 2 after the moves (splitter node 10 and
 ``clkbuf_0_u_buffer_manager.stage_clock``, 8 and 8 loads), and its estimate's worst clock pin fell from 61.9 to

@@ -10,7 +10,7 @@ The picture of the clock nets above the leaves by layer is `doc/images/runs060_c
 
 ## Targets and results
 
-Figures from runs/060: one clean `make signoff` of commit f743ed8 from an empty build folder, and the own checks and views on a second build of the same commit beside it, whose sign-off figures are the same. Every SRAM figure rests on a typical-only view and is an estimate.
+Figures from runs/060: one clean `make signoff` of commit f743ed8 from an empty build folder, with its own checks. The views and integration figures come from a second build of the same commit beside it, whose sign-off figures and own checks are the same. Every SRAM figure rests on a typical-only view and is an estimate.
 
 | target | limit | runs/060 |
 |---|---|---|
