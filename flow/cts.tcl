@@ -453,10 +453,21 @@ set input_gate_feed [[[[$block findInst u_ingress.u_input_gate.u_cell] findITerm
 estimate_parasitics -placement
 
 # clock drivers sized for their loads
-# Each buffer of the trees whose loads see more than 50 ps in this estimate moves up one size, so that the
-# routed pins stay within the specification's 70 ps. The SRAM clock pins (25 fF) had 85 to 88 ps behind BUFx4.
+# Each buffer or clock gate of the trees whose loads see more than 50 ps in this estimate moves up one size, so
+# that the routed pins stay within the specification's 70 ps. The SRAM clock pins (25 fF) had 85 to 88 ps behind
+# BUFx4. The gates start at ICGx4 (above): once splitter node 4's BUFx24 had been split, its ICGx4, which was not
+# sized, drove the two halves' inputs at 71.5 ps routed at SS (runs/060). ICGx4DC drives like ICGx4 and is left
+# out.
 set clock_sizes {BUFx2 BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+set gate_sizes {ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 set sizing_target 50.0
+# The timer reads a pin's slew from its last update. After cells are connected, moved or legalized in the database,
+# that can be the slew from before: after the second split below, splitter node 10's ICGx4 read 21.0 ps from
+# before the split, and 55.9 ps once the timing was updated, so that the sizing had passed it over. Every sizing
+# and split reads the slews after a full update.
+proc timing_updated {} {
+    sta::find_timing -full_update
+}
 proc worst_load_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -473,6 +484,7 @@ proc size_clock_drivers {clock_sizes sizing_target} {
     }
     set resized {}
     for {set round 0} {$round < 4} {incr round} {
+        timing_updated
         set changed 0
         foreach net $clock_nets {
             set driver [$net getFirstOutput]
@@ -480,12 +492,13 @@ proc size_clock_drivers {clock_sizes sizing_target} {
                 continue
             }
             set inst [$driver getInst]
-            if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size suffix]} {
+            if {![regexp {^((BUF|ICG)x[0-9a-zA-Z]+)_(ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size kind suffix]} {
                 continue
             }
-            set index [lsearch $clock_sizes $size]
-            if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
-                replace_cell [$inst getName] [lindex $clock_sizes [expr {$index + 1}]]_$suffix
+            set sizes [expr {$kind eq "ICG" ? $::gate_sizes : $clock_sizes}]
+            set index [lsearch $sizes $size]
+            if {$index >= 0 && $index < [llength $sizes] - 1} {
+                replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]_$suffix
                 lappend resized $inst
                 set changed 1
             }
@@ -507,6 +520,7 @@ puts "clock drivers resized: [llength [size_clock_drivers $clock_sizes $sizing_t
 # on the trunk rule are left as they are. Returns the drivers and their copies.
 proc split_overloaded_drivers {clock_sizes sizing_target} {
     set block [ord::get_db_block]
+    timing_updated
     set largest_size [lindex $clock_sizes end]
     set split_drivers {}
     foreach port {clk_core clk_noc} {
@@ -1005,6 +1019,12 @@ set split_cells [split_overloaded_drivers $clock_sizes $sizing_target]
 if {[llength $split_cells]} {
     legalize_alone $split_cells
     estimate_parasitics -placement
+    # The legalization moves the new cells off the centres of their loads, and the drivers above read their
+    # loads again from there.
+    set resized [size_clock_drivers $clock_sizes $sizing_target]
+    puts "clock drivers resized after the splits' legalization: [llength $resized]"
+    legalize_alone $resized
+    estimate_parasitics -placement
 }
 
 # Electrical repair sees the test inputs free, so that scan_mode, held by case analysis, also gets its buffers
@@ -1124,6 +1144,7 @@ foreach port {clk_core clk_noc} {
     }
 }
 estimate_parasitics -placement
+timing_updated
 
 # clock pin slew against the specification's 70 ps, on this estimate
 set clock_slew_limit 70.0
