@@ -3,7 +3,7 @@ Integration notes
 
 The chip holds eight range partitioners, one per DIMM. Each is placed as a hard block of 127.818 by 204.660 um with rows entering on its west edge and writes, descriptors and free pages leaving or entering on its east edge. The merge engine's read-return bus passes through the block from its north edge to its south edge, so blocks and the bus can be stacked in one column without routing the bus around them.
 
-The block is the final database of runs/060, a ``make signoff`` of commit f743ed8. The ``signoff`` command gives SIGNOFF PASS on it. Two of the project's own checks fail, so the block is not signed off against every target of the specification: two clock-tree pins read 71.5 and 70.8 ps at SS against 70 ps (section Clocks), and 15.1 um of clock wire above the leaf buffers runs below M6 (section Layers). The figures on this page come from that database. The layout figures (pins, clock arrivals, port registers) come from ``make integration-figures`` on it, and the views were built and read back on it (``make views``, ``make check-views``).
+The block is the final database of runs/061, a ``make signoff`` of commit 2a7dba1. The ``signoff`` command gives SIGNOFF PASS on it. One of the project's own checks fails, so the block is not signed off against every target of the specification: 1.44 um of clock wire above the leaf buffers runs below M6 (section Layers). The figures on this page come from that database. The layout figures (pins, clock arrivals, port registers) come from ``make integration-figures`` on it, and the views were built and read back on it (``make views``, ``make check-views``).
 
 Views
 -----
@@ -36,16 +36,16 @@ Views
      - ``range_partitioner_func.sdc``, ``range_partitioner_shift.sdc``
      - each mode as the sign-off reads it, written out flat
 
-The SS model carries the grade set-up: the 5% on-chip variation on cells and nets, the 4% aging derate on every cell and the 10% derate of the SRAMs' typical-only views on their arcs and checks. The TT and FF models carry the on-chip variation and the SRAM derate without the aging. OpenROAD's ``write_timing_model`` sets the SDC's derates aside while it builds a model, so the flow times every arc of the written model again on the flat block, with the derates and without, and shifts the arc's delay or constraint tables by the difference. Every setup, hold, clock-to-output and clock insertion arc is shifted, and the view build fails on an arc that it cannot time. The shift is exact at an ideal input slew and a 5 fF load. At other loads the change of delay with load is taken without the derates, which at SS makes that change up to about 9% smaller than on the flat block. Transition tables carry no derate, as in the flat timing. The SS model agrees with the flat block within 0.9 ps at the 12 ports compared in runs/060 (``make check-views``).
+The SS model carries the grade set-up: the 5% on-chip variation on cells and nets, the 4% aging derate on every cell and the 10% derate of the SRAMs' typical-only views on their arcs and checks. The TT and FF models carry the on-chip variation and the SRAM derate without the aging. OpenROAD's ``write_timing_model`` sets the SDC's derates aside while it builds a model, so the flow times every arc of the written model again on the flat block, with the derates and without, and shifts the arc's delay or constraint tables by the difference. Every setup, hold, clock-to-output and clock insertion arc is shifted, and the view build fails on an arc that it cannot time. The shift is exact at an ideal input slew and a 5 fF load. At other loads the change of delay with load is taken without the derates, which at SS makes that change up to about 9% smaller than on the flat block. Transition tables carry no derate, as in the flat timing. The SS model agrees with the flat block within 1.0 ps at the 12 ports compared in runs/061 (``make check-views``).
 
-Each output has one clock-to-output arc in each direction, the latest. A hold check on the model at the receiving register therefore takes the latest output change for the earliest, which is optimistic by 50.8 to 252.7 ps at the outputs compared in runs/060 (252.7 ps at ``s_row_tready``). Hold at the receiving registers must not be closed on the model. The block met hold with a minimum output delay of 0 against the mean clock arrival at its registers, so every output changes at least 10 ps (the hold uncertainty) after that arrival, and the receiving side can be checked against that bound or with the netlist and the SPEF.
+Each output has one clock-to-output arc in each direction, the latest. A hold check on the model at the receiving register therefore takes the latest output change for the earliest, which is optimistic by 50.9 to 234.9 ps at the outputs compared in runs/061 (234.9 ps at ``s_row_tready``). Hold at the receiving registers must not be closed on the model. The block met hold with a minimum output delay of 0 against the mean clock arrival at its registers, so every output changes at least 10 ps (the hold uncertainty) after that arrival, and the receiving side can be checked against that bound or with the netlist and the SPEF.
 
 The netlist and the SPEF are written as the layout stands, and the SDC files with plain numbers. The port delays, which the committed constraints place against the mean clock arrival at the registers, are written as numbers against the clock, so the SDC files read in any timer without the project's scripts. The kit has one set of extraction rules, so the one SPEF serves every corner.
 
 Pins
 ----
 
-Every signal pin stands on the die edge, on a track of its layer. The figures come from the final database of runs/060 (``make integration-figures``).
+Every signal pin stands on the die edge, on a track of its layer. The figures come from the final database of runs/061 (``make integration-figures``).
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ clk_core and clk_noc must be delivered as asynchronous clocks. The block was clo
      - 10 ns
      - 27 / 10 ps
 
-The insertion delay is the latency from the clock pin to the register clock pins. The mean is taken over the flops' clock pins, each midway between its early and its late arrival, and it is the reference of every port budget below. The earliest register is given at its early arrival (cell derate 0.95) and the latest at its late arrival (cell derate 1.092), both with the grade set-up. The SRAM clock pins are hung early on the tree by design, so they are listed apart. The figures were measured on the final database of runs/060 with the SPEF that ``make own-checks`` extracted from it, in one OpenROAD session for each corner and the functional SDC, with the mean arrival procedure that the SDC reads (``make integration-figures``). The means with the grade set-up equal the sign-off's own figures of runs/060 (403.5 and 195.7 ps at SS).
+The insertion delay is the latency from the clock pin to the register clock pins. The mean is taken over the flops' clock pins, each midway between its early and its late arrival, and it is the reference of every port budget below. The earliest register is given at its early arrival (cell derate 0.95) and the latest at its late arrival (cell derate 1.092), both with the grade set-up. The SRAM clock pins are hung early on the tree by design, so they are listed apart. The figures were measured on the final database of runs/061 with the SPEF that ``make own-checks`` extracted from it, in one OpenROAD session for each corner and the functional SDC, with the mean arrival procedure that the SDC reads (``make integration-figures``). The means with the grade set-up equal the sign-off's own figures of runs/061 (403.6 and 193.2 ps at SS).
 
 .. list-table:: insertion delay in ps, functional mode
    :header-rows: 1
@@ -139,50 +139,50 @@ The insertion delay is the latency from the clock pin to the register clock pins
      - earliest SRAM clock pin
    * - ``clk_core``
      - SS
-     - 403.5
-     - 396.1
-     - 343.1
-     - 484.5
-     - 197.3
+     - 403.6
+     - 396.2
+     - 346.2
+     - 484.1
+     - 198.5
    * - ``clk_core``
      - TT
-     - 296.1
-     - 290.9
-     - 254.0
-     - 357.0
-     - 144.1
+     - 296.8
+     - 291.6
+     - 253.5
+     - 357.5
+     - 145.5
    * - ``clk_core``
      - FF
-     - 234.9
-     - 230.9
-     - 198.6
-     - 283.8
-     - 114.2
+     - 235.7
+     - 231.7
+     - 197.1
+     - 284.7
+     - 115.4
    * - ``clk_noc``
      - SS
-     - 195.7
-     - 192.6
-     - 174.5
-     - 222.6
+     - 193.2
+     - 190.1
+     - 172.7
+     - 219.2
      -
    * - ``clk_noc``
      - TT
-     - 149.0
-     - 146.7
-     - 132.5
-     - 169.4
+     - 147.1
+     - 144.9
+     - 131.3
+     - 166.7
      -
    * - ``clk_noc``
      - FF
-     - 122.5
-     - 120.8
-     - 108.7
-     - 139.8
+     - 121.0
+     - 119.2
+     - 107.7
+     - 137.5
      -
 
-The chip's tree must reach the block's clock pin earlier than the registers that talk to the block by the mean insertion delay of the corner, or the difference comes out of the port budgets. The latest clk_core register is a tree flop register (``u_tree_flops._379_``) at every corner. The two clk_noc stages lie 180 um apart at the north and south edges and are fed through matched halves of the trunk, so that clock's registers lie within 48.1 ps of each other at SS.
+The chip's tree must reach the block's clock pin earlier than the registers that talk to the block by the mean insertion delay of the corner, or the difference comes out of the port budgets. The latest clk_core register is a tree flop register (``u_tree_flops._1479_``) at every corner. The two clk_noc stages lie 180 um apart at the north and south edges and are fed through matched halves of the trunk, so that clock's registers lie within 46.5 ps of each other at SS.
 
-The clock pins were timed behind a ``BUFx4_ASAP7_75t_L`` driver, which gives 76.4 ps on ``clk_core`` and 83.1 ps on ``clk_noc`` at SS when the port net runs into the tree (runs/022), above the specification's 70 ps limit on clock pins. The integrating level must drive each clock pin with a stronger buffer close to the pin. The block puts a BUFx16f root beside each clock pin, so that the port net is short (7.0 um, mostly M6, for ``clk_core`` and 12.9 um, mostly M7, for ``clk_noc`` in runs/060). In runs/060 every clock pin of the block is within 70 ps at FF (worst 50.8 ps), and two are over it at SS in both modes, the inputs of the two BUFx24 below splitter node 4's clock gate at 71.5 and 70.8 ps (``make own-checks``), which is open.
+The clock pins were timed behind a ``BUFx4_ASAP7_75t_L`` driver, which gives 76.4 ps on ``clk_core`` and 83.1 ps on ``clk_noc`` at SS when the port net runs into the tree (runs/022), above the specification's 70 ps limit on clock pins. The integrating level must drive each clock pin with a stronger buffer close to the pin. The block puts a BUFx16f root beside each clock pin, so that the port net is short (6.8 um, mostly M6, for ``clk_core`` and 12.9 um, mostly M7, for ``clk_noc`` in runs/061). In runs/061 every clock pin of the block is within 70 ps in both modes: 66.4 ps at SS and 55.9 ps at FF, at ``clkbuf_leaf_13_clk_core/A`` (``make own-checks``).
 
 Port budgets
 ------------
@@ -225,7 +225,7 @@ Each budget is the delay outside the block, counted from the mean clock arrival 
      - at most one period to the synchronizer, no hold check
      -
 
-In the scan shift mode every port has 40% of the 10 ns period on its own clock, the resets included, because ``scan_mode`` bypasses the synchronizers. The block met these budgets in runs/060: the worst setup slack at SS is +25.1 ps, on a path inside the block, and +38.9 ps at an output (``scan_out[11]``); the worst hold slack is +8.3 ps at FF inside the block and +9.1 ps at FF from an input (``s_page_data[18]``). The register group of each clock's ports lies within 33.9 ps (clk_core) and 8.8 ps (clk_noc) of the mean arrival at SS.
+In the scan shift mode every port has 40% of the 10 ns period on its own clock, the resets included, because ``scan_mode`` bypasses the synchronizers. The block met these budgets in runs/061, in the functional mode: the worst setup slack at SS is +15.9 ps, on a path inside the block, and +18.0 ps at an output (``scan_out[10]``); the worst hold slack is +8.4 ps at FF inside the block and +10.0 ps at FF from an input (into ``u_buffer_manager._166_/D``). The register group of each clock's ports lies within 26.2 ps (clk_core) and 8.0 ps (clk_noc) of the mean arrival at SS.
 
 Resets
 ------
@@ -264,7 +264,7 @@ VDD and VSS reach the block on a mesh of M8 and M9 straps, 1.6 um wide at a 4.0 
 
 The static drop was judged with the grid fed only at bumps, not along every strap. The bumps stand at a 40 um pitch in a checkerboard of VDD and VSS, at x = 23.9, 63.9 and 103.9 um and y = 22.3 to 182.3 um in steps of 40 um, with VDD at the south-west corner (eight VDD and seven VSS bumps). Each bump is modelled as a 16 um pad that feeds the M9 straps of its net under it at points 2.5 um apart, 224 points on VDD and 147 on VSS. The chip's bumps, or its grid over the block, must feed the M9 straps at least this densely.
 
-.. list-table:: static drop at 0.70 V (runs/060)
+.. list-table:: static drop at 0.70 V (runs/061)
    :header-rows: 1
 
    * - rail
@@ -280,12 +280,12 @@ The static drop was judged with the grid fed only at bumps, not along every stra
      - 51%
      - 0.98%
 
-The sign-off computed the drop from the workload's power of 85.3 mW (runs/060). The nine macros drew 51.2 mW of the 84.6 mW of runs/022 by their typical views, more than the 19.5 mW that the specification takes for them (3 mW for each 64x256 and 1.5 mW for each 128x64 macro). The drops of the levels add, so the chip's grid and bumps must keep their own drop within what is left of the 2%.
+The sign-off computed the drop from the workload's power of 85.3 mW (runs/061). The nine macros drew 51.2 mW of the 84.6 mW of runs/022 by their typical views, more than the 19.5 mW that the specification takes for them (3 mW for each 64x256 and 1.5 mW for each 128x64 macro). The drops of the levels add, so the chip's grid and bumps must keep their own drop within what is left of the 2%.
 
 Layers
 ------
 
-Signals are routed on M2 to M7, and runs/060 has no wire on M1. The clock trees above the leaf buffers belong on M6 and M7, but 15.1 um of that clock wire still runs below M6 in runs/060, which is open: 5 pieces of 1.3 to 6.6 um on M2, M3 and M5, 10.8 um of them on the east half's net below the clk_core root (``make clock-layer-pieces``). M8 and M9 carry only the supply mesh. The abstract obstructs M1 to M9 over the whole outline, so no chip wire can cross the block on a metal layer. V9 and the pad layer above the block are free for the bumps. The only route through the block is the crossing bus, which enters at ``noc_rd_in`` and leaves at ``noc_rd_out``.
+Signals are routed on M2 to M7, and runs/061 has no wire on M1. The clock trees above the leaf buffers belong on M6 and M7, but 1.44 um of that clock wire still runs below M6 in runs/061, which is open: one piece on M3 of the clk_noc north branch net ``clk_noc_north_branch_1_out``, between the inputs of two of its leaf buffers 1.6 um apart (``make clock-layer-pieces``). M8 and M9 carry only the supply mesh. The abstract obstructs M1 to M9 over the whole outline, so no chip wire can cross the block on a metal layer. V9 and the pad layer above the block are free for the bumps. The only route through the block is the crossing bus, which enters at ``noc_rd_in`` and leaves at ``noc_rd_out``.
 
 Grade set-up
 ------------

@@ -142,7 +142,7 @@ The clocks are asynchronous to each other. In the scan shift mode both run at 10
 
 Registers that share an enable are clocked through ``rp_clock_gate``, an integrated clock gate with a test enable. Each flop splitter has its own gate, opened by a load of that node, and the stage registers of each region are gated by the region's copy of the hold. The synchronized reset is ORed into every gate's enable, so a reset clears the stages even while the hold has closed their gates.
 
-clk_core enters at the middle of the west edge. Its tree above the leaf buffers is routed on M6 and M7 only, and the leaf nets use the lower layers. The 65 clock gates are ICGx4 cells in the layout (the RTL names ICGx1, which the flow upsizes), each fed by a buffer of its own, so that the net above every gate counts as a tree net for the router. The tree builder balances the gates' subtrees only coarsely, so the clock stage then brings the mean arrival of each gate's registers, and of each leaf net of the free tree, to the latest large group's mean by buffers ahead of the gate. The row input registers are brought 15 ps ahead of that target, inside the 50 ps port skew limit, since their inputs may change at the mean clock arrival and any latency past it is paid in hold buffers at the west edge. With 45 ps, and the delay line held in place through the route stage, they stood 57.6 ps ahead of the routed mean (runs/054); with 30 ps, 47.8 ps (runs/055) and 52.4 ps (runs/056), and 25 ps gave the same delay line as 30 ps. Scan chains follow the gates (all registers of one gate in a row), so that most shift paths share the clock path down to their gate. The SRAM clock pins are hung on the register tree after the tree is built, at points chosen by the setup room of their input paths, which cuts the hold buffers at about 1,500 SRAM input pins. Each clock pin drives a root buffer (BUFx16f) beside it, so that the port net is a few microns long. The pins stand on M4 (clk_core) and M5 (clk_noc) among the signal pins. On the clock layers, M6 and M7, the global placement of the same netlist ended 19% longer and threw cells across the die in its last iterations (runs/026), so they stay there. The row input registers' gate is fed from the clk_core root itself, so that the balance can delay it to 15 ps ahead of the target rather than leave it wherever the tree puts it. The line grows in steps of one BUFx2, so that aims of 15 to 30 ps gave the same line (runs/056), and the routed mean comes later than the estimate's: the ECO stage therefore measures the lead on the extracted wires and swaps the line's delay cells, one at a time from the gate back, for the RVT BUFx2 of the same footprint and pins (about 5.7 ps each at SS) until the row input registers stand at most 35 ps ahead of the mean. Each buffer of both trees is sized for its loads before the balance, one step at a time until its loads see at most 50 ps in the placement estimate, which gives the routed pins room under the 70 ps limit. A driver of the largest size, BUFx24, whose loads still see more than 50 ps gets a copy on the same net above, which takes the loads beyond the median along the net's longer spread, once before the balance and once after the clock cells' moves below. The buffer manager's stage clock BUFx24, which drove 16 BUFx12f over 35 um, read 61.9 ps in the estimate and 83.5 ps routed without it (runs/059). The SRAM clock buffers end as BUFx8, against BUFx4 before, whose outputs into the macros' 25 fF clock pins read 85 to 88 ps. The clock stage reports its worst clock pin slew at SS. Three measures keep the clock nets above the leaves off the layers below M6. The detailed router joins two pins of one net that lie 1 to 4 um apart on M2 to M5, off the guides, where that costs less than the stacks up to M6: 32 of the 35 nets with such pieces, routed alone on runs/048's clock stage, had two pins of different cells within 4 um (runs/052). The clock stage therefore moves the load of each such pair 1 to 4.5 um apart 5.5 um away, before the repairs. Where the M7 columns of a run were full of the gated trees' other runs, the router laid it on M5; an M7 guide therefore reaches two strap-free columns on each side, and an M6 guide six columns beyond each end, so that every M7 column of a guide is crossed by an M6 guide (two narrower widenings stopped the router with DRT-0229 on M7 columns that no M6 guide crossed). Routed alone, the clock nets then had 9.2 um below M6 (runs/052). The route stage's legalizations hold the clock trees' cells in place: free, they moved the row input gate's delay line 10.8 to 13.0 um apart, which delayed its registers by 83 ps at SS (runs/053).
+clk_core enters at the middle of the west edge. Its tree above the leaf buffers is routed on M6 and M7 only, and the leaf nets use the lower layers. The 65 clock gates are ICGx4 cells or larger in the layout (the RTL names ICGx1, which the flow upsizes to ICGx4 and sizes further for its loads, below), each fed by a buffer of its own, so that the net above every gate counts as a tree net for the router. The tree builder balances the gates' subtrees only coarsely, so the clock stage then brings the mean arrival of each gate's registers, and of each leaf net of the free tree, to the latest large group's mean by buffers ahead of the gate. The row input registers are brought 15 ps ahead of that target, inside the 50 ps port skew limit, since their inputs may change at the mean clock arrival and any latency past it is paid in hold buffers at the west edge. With 45 ps, and the delay line held in place through the route stage, they stood 57.6 ps ahead of the routed mean (runs/054); with 30 ps, 47.8 ps (runs/055) and 52.4 ps (runs/056), and 25 ps gave the same delay line as 30 ps. Scan chains follow the gates (all registers of one gate in a row), so that most shift paths share the clock path down to their gate. The SRAM clock pins are hung on the register tree after the tree is built, at points chosen by the setup room of their input paths, which cuts the hold buffers at about 1,500 SRAM input pins. Each clock pin drives a root buffer (BUFx16f) beside it, so that the port net is a few microns long. The pins stand on M4 (clk_core) and M5 (clk_noc) among the signal pins. On the clock layers, M6 and M7, the global placement of the same netlist ended 19% longer and threw cells across the die in its last iterations (runs/026), so they stay there. The row input registers' gate is fed from the clk_core root itself, so that the balance can delay it to 15 ps ahead of the target rather than leave it wherever the tree puts it. The line grows in steps of one BUFx2, so that aims of 15 to 30 ps gave the same line (runs/056), and the routed mean comes later than the estimate's: the ECO stage therefore measures the lead on the extracted wires and swaps the line's delay cells, one at a time from the gate back, for the RVT BUFx2 of the same footprint and pins (about 5.7 ps each at SS) until the row input registers stand at most 35 ps ahead of the mean. Each buffer and clock gate of both trees is sized for its loads before the balance, one step at a time until its loads see at most 50 ps in the placement estimate, which gives the routed pins room under the 70 ps limit; the gates step through ICGx4, ICGx5, ICGx6p67DC and ICGx8DC. The sizing reads the slews after a full timing update, since after cells are connected or moved in the database the timer can give a pin's slew from before. A driver of the largest size, BUFx24, whose loads still see more than 50 ps gets a copy on the same net above, which takes the loads beyond the median along the net's longer spread, once before the balance and once after the clock cells' moves below. The buffer manager's stage clock BUFx24, which drove 16 BUFx12f over 35 um, read 83.5 ps routed without it (runs/059). The drivers above a split are sized again after the split cells are legalized: a split lengthens the net of the driver above it, and splitter node 4's ICGx4, not sized, drove its split pair at 71.5 ps routed at SS (runs/060), against ICGx5 and 66.4 ps for the worst clock pin of runs/061. The SRAM clock buffers end as BUFx8, against BUFx4 before, whose outputs into the macros' 25 fF clock pins read 85 to 88 ps. The clock stage reports its worst clock pin slew at SS. Three measures keep the clock nets above the leaves off the layers below M6. The detailed router joins two pins of one net that lie 1 to 4 um apart on M2 to M5, off the guides, where that costs less than the stacks up to M6: 32 of the 35 nets with such pieces, routed alone on runs/048's clock stage, had two pins of different cells within 4 um (runs/052). The clock stage therefore moves the load of each such pair 1 to 4.5 um apart 5.5 um away, before the repairs. Where the M7 columns of a run were full of the gated trees' other runs, the router laid it on M5; an M7 guide therefore reaches two strap-free columns on each side, and an M6 guide six columns beyond each end, so that every M7 column of a guide is crossed by an M6 guide (two narrower widenings stopped the router with DRT-0229 on M7 columns that no M6 guide crossed). Routed alone, the clock nets then had 9.2 um below M6 (runs/052). The route stage's legalizations hold the clock trees' cells in place: free, they moved the row input gate's delay line 10.8 to 13.0 um apart, which delayed its registers by 83 ps at SS (runs/053).
 
 clk_noc enters at the middle of the north edge and serves only the two bus strips, 190 um apart. Its tree above the leaf buffers is designed from the floorplan and replaces the tree builder's levels. The root drives a run on M7 down to the repeater channel in the middle of the core, where two buffers send equal runs back north and on south to a feed near the middle of each strip. Each feed drives four branch buffers along its strip, and each branch the leaf buffers nearest to it. Every net of this trunk has one or two loads and at most about 100 um of wire, and both strips are reached through the same cells and the same lengths of wire, so they are matched by construction. The trunk's runs and the feeds are routed on M6 and M7 at three times the minimum width (96 nm) on the rule ``clock_trunk_wide``, whose spacing is 104 nm: the 72 nm that the layers' spacing tables ask beside a wire wider than 33 nm, plus half the difference between the rule's width and the layer's. The ECO stage keeps the trunk's wires, and the detailed router reads a wire that it finds in the database at the layer's default width (its reader of existing wires passes over the wire's rule), so it measures its neighbours from a 32 nm wire, 32 nm inside the real edge. At rule spacings of 64 and 72 nm the sign-off found 50 and 45 bus and branch wires and via pads 53 to 64 nm from the feeds and runs (runs/034, runs/035); at 104 nm, on the same ECO database with the neighbour nets routed again, ``routing``, ``lvs`` and ``drc`` pass (runs/037). On the 64 nm grid the wider spacing costs no track at the route stage, where a neighbour stands three tracks from the wide wire's centre at 72 nm as at 104 nm. The clk_core tree's top net (``clknet_0_clk_core``, 160 um from the root at the west edge to the tree's two halves) is on the same rule, so that the ECO stage keeps its route-stage wires too, and so is the east one of the two nets below it, which runs 100 um from its BUFx24 to a leaf buffer 86 um west of it (``clkbuf_leaf_0_clk_core/A``, 74.4 ps at SS at the default width in runs/056). The west one stays at the default width: on the rule its stacks to its leaf buffers' pins left 4.5 um below M6 after the first detailed route (runs/057). The top net of the free registers' tree (``clknet_0_clk_core_regs``, whose BUFx24 feeds the delay lines of its leaves across 91 um) stays at the default width: its far load read 60.5 ps at SS at the default width (runs/046) and 40.7 ps on the rule (runs/048), but on the rule the router stepped to its delay buffers' pins on M4 and M5 beside the wide M6 (8.3 of runs/054's 9.3 um of clock wire below M6), and routed again among the routed block it lay on M2 (49.4 um, runs/055). The rounds that route the counted clock nets again take the nets on the rule too: of two clean runs of one flow, the one whose rounds left them alone ended with 17.8 um below M6 and the other with 6.1 um (runs/058). When a round took up the west half's net, then on the rule, with the trunk, the router tore up the clk_noc north run and laid 89.1 um of it on M5 (runs/057). The clock stage sizes the tree's drivers on its placement estimate, which reads long nets low: the tree builder's top-level nets of 140 to 150 um read 67.5 and 69.9 ps at SS in runs/048. Put on the rule after the route stage, in the patch stage (runs/049) or in the ECO stage (runs/050), such nets did not route cleanly or left the clock layers, and put on it at the end of the clock stage, after the balance, they moved the clock arrivals apart (runs/051), so the flow widens no other such net than the east half's net below the root, which it puts on the rule at the end of the clock stage with the trunk's nets (above; runs/058 signed off with it). At the default width the runs lay between bus bits on M7 and took 14 to 21 fF of coupling, and the turn buffers' inputs saw 95.7 ps at SS (runs/026); double width, which runs/026 to runs/030 used, gives a wire 64 nm wide, an even multiple of the 32 nm minimum, which the deck's M6.W.3 and M7.W.3 forbid (two markers at a wire's ends in runs/030). A run at double width and spacing finds no M7 where the bus wires join a strip's registers to the pins, every other M7 track, above the north strip's registers and below the south strip's; a root placed there, at the pin's side of the north strip, had its whole run laid on M5 at the default width (126.6 ps at the turn buffers' inputs, runs/028), and so had a run beside an M7 strap (runs/029). The root, the feeds and the branch buffers therefore stand four rows inside each strip's registers, on the channel side, and the three runs take columns of their own: the root's at the pin (x 63.9 um), and each turn buffer's with its feed half way between the pin and the nearest M7 strap on its side (x 61.05 um for the north run, 65.79 um for the south run), found by query. In the route stage of runs/030 all three runs and both feeds were routed on M6 and M7 at double width; the ECO stage, which then routed every net again, laid the root's run on M5 at the default width (90.0 um, turn inputs 73.7 ps at SS), so the ECO stage now keeps the trunk's wires from the route stage. Kept as the route stage wrote them, the wires stay open to the router's rip-up: on runs/030's route database, at double width, the root's and north runs stayed on M7 while the router tore up the south run and laid it on M5 (runs/032). Writing the kept wires again with the FIXED wire type kept every run on M7 (runs/033, runs/034), but the rewrite put the router's patches at the origin and the router did not hold the bus wires that it laid beside the fixed wires to their wide-wire spacing, which failed ``routing``, ``lvs`` and ``drc`` (runs/034). The ECO stage therefore keeps the wires with the route stage's wire type. In the clock stage's estimate the strips' mean arrivals are 0.3 ps apart (203.8 and 203.5 ps). A remaining difference over 8 ps would be taken out by delay buffers ahead of the earlier strip's feed.
 
@@ -327,7 +327,7 @@ At 1000 ps with 30 ps of setup uncertainty, a register-to-register path has 970 
 
 Port delays count from the mean clock arrival at the registers. Every output is driven by a register, and every input enters a register through no more than a small amount of logic.
 
-After routing, setup is repaired to 15 ps at SS in the ECO stage and to 14 ps at SS in each of the three patch rounds, each on its own extracted wires, and the hold repairs may not take setup below 12 ps. The margins cover the route that follows each repair, which repaired to 0 ps left -1.4 ps at SS (runs/055). In runs/060 the worst setup slack at SS with the aging derate is +25.1 ps, into the level 5 macro's 57.2 ps setup check, and the worst hold slack +8.3 ps at FF, into a row buffer macro's 55.0 ps hold check.
+After routing, setup is repaired to 15 ps at SS in the ECO stage and to 14 ps at SS in each of the three patch rounds, each on its own extracted wires, and the hold repairs may not take setup below 12 ps. The margins cover the route that follows each repair, which repaired to 0 ps left -1.4 ps at SS (runs/055). In runs/061 the worst setup slack at SS with the aging derate is +15.9 ps, into the level 5 macro's 57.2 ps setup check, and the worst hold slack +8.4 ps at FF, into a row buffer macro's 55.0 ps hold check.
 
 The register group of a port is kept within 30 ps of the mean arrival.
 

@@ -62,3 +62,4 @@ run,date,stage,placement,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 058,2026-12-28,signoff (clean runs of 0cc6d5b and 3d23fa0 side by side),clean clones,19.7,,7.2,0,0,6466.5,,4614,"both SIGNOFF PASS, 29 checks pass; 0cc6d5b (main's flow): setup +19.7 / +163.9 / +218.7 ps, hold +7.2 / +14.1 / +15.5 ps, port skew 45.6 ps, data transition 109.1 ps, worst clock-tree pin 63.9 ps, 85.84 mW, clock wire below M6 6.1 um in 4 pieces; 3d23fa0 (rounds leave the rule's nets alone): setup +21.2 ps, clock wire 17.8 um; better than release 1.0 in setup and hold, worse in port skew, data transition, clock-tree pin and power, so not released"
 059,2026-12-28,signoff (clean run of 15e80d5; a run of 838ed3c continued at 15e80d5 from the clock stage beside it),clean clone,15.5,,7.7,0,0,6369.9,58.8,3989,"SIGNOFF PASS, 29 checks pass, with the macro checks derated (57.2 ps setup, 55.0 ps hold); both runs gave the same databases at every stage; own checks: clock-tree pin 83.5 ps at SS (13 pins over 70, the buffer manager stage clock BUFx24 into 16 BUFx12f), clock wire below M6 49.2 um (33.0 um on the east half net beside an M7 strap pair); port skew 26.8 / 6.3 ps, data transition 109.9 ps, 85.30 mW"
 060,2026-12-28,signoff (clean run of f743ed8; a second run of f743ed8 from runs/059's placement beside it),clean clone,25.1,,8.3,0,0,6364.7,58.8,3962,"both SIGNOFF PASS, 29 checks pass, with the same figures; overloaded largest-size clock drivers split (4 before the balance, 2 after the moves); own checks: clock-tree pin 71.5 and 70.8 ps at SS behind splitter node 4's split pair (FF 50.8 ps), clock wire below M6 15.1 um in 5 pieces; port skew 33.9 / 8.8 ps, data transition 107.9 ps, 85.27 mW"
+061,2026-12-29,signoff (clean run of 2a7dba1; --record and --release runs on its build),clean clone,15.9,,8.4,0,0,6370.7,58.8,3966,"SIGNOFF PASS, 29 checks pass, also with --release; clock gates sized with the buffers and slews read after a full timing update; own checks: clock-tree pin 66.4 ps at SS (none over), clock wire below M6 1.44 um in 1 piece between two clk_noc leaf buffers 1.6 um apart; port skew 26.2 / 8.0 ps, data transition 108.0 ps, 85.32 mW"
